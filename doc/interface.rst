@@ -388,7 +388,7 @@ Pin                 Dir   Width  Function
 ``sts_replays``     out   32     Replay requests sent
 ``sts_snoop_hits``  out   32     Snoops answered with hit
 ``sts_occupancy``   out   8      Lines held
-==================  ======  ======  ==========================================================
+==================  ====  =====  ============================================================
 
 A line whose ``cmt_go`` is at the partition's pins in cycle g is on
 ``cmt_*`` in cycle g + 3 and in the stop's output register in cycle g + 4. The

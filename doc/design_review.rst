@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. design_review.rst    Faults found in the Helvite-IWQ architecture
+.. ===========================================================================
+
+============================
+Helvite-IWQ design review
+============================
+
+The architecture was reviewed before design work began, from the requirements
+and the architecture alone. Concrete cases were worked through it step by step
+and its budgets recomputed, and only faults that could be shown with a failing
+case were kept. Each fault, its fix and the test or run that covers it are
+listed in the table below. A later change to the architecture is reviewed in the
+same way, and R13 records the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 11 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - A launched commit waiting in a top buffer is invisible to snoops. Port 0
+       launches line A at cycle 100, a snoop for A is decided at 105 with no
+       entry left and answers that nothing is held, and the commit of A leaves
+       at 111, after the fabric has given A away.
+     - Blocks function
+     - Commits are scheduled by launch credits and never buffered in the top. A
+       credited or launched line counts as ahead until it reaches the stop's
+       output register, by full address. The fabric returns commit credits
+       whatever snoops it holds.
+     - Testbench run ``snoop_ahead`` and the message model, not yet run
+   * - R2
+     - ``srsp_ahead`` is set on a partial-tag false match with the launching
+       head (line Y launched, snoop for X with the same partial tag). The
+       fabric then waits for a commit of X that never comes.
+     - Blocks function
+     - ``srsp_ahead`` only on a full-address match. A partial match never takes
+       a credited or launched line.
+     - Testbench run ``false_match``, not yet run
+   * - R3
+     - One generation bit is reused while grants are owed. Two false matches
+       on pending entry 5 leave two grants in flight. Entry 5 commits and is
+       reallocated to line W, and the late grant for X marks W owned.
+     - Blocks function
+     - One request in flight per entry. A snooped pending entry becomes STALE,
+       its grant is discarded, and it is then replayed. An entry is not freed
+       while a grant is owed.
+     - Pipeline model and testbench run ``false_match``, not yet run
+   * - R4
+     - At full commit rate the replay is starved of the record macros' read
+       port. An entry lost 30 places behind the head replays only when it
+       stalls the head, which costs a full grant round trip.
+     - Degrades throughput
+     - A waiting replay takes the read port ahead of the commit engine's next
+       record read.
+     - Testbench run ``workload``, snoop-hit phase, with a run record, not yet
+       run
+   * - R5
+     - Pair fairness is not measured. An arbiter that always favours port s
+       reports one line a cycle for the stop while port s + 4 commits nothing.
+     - Degrades a goal unseen
+     - Round-robin request and commit arbitration, and the locked goal
+       ``pair_port_lines_per_cycle`` of at least 0.49.
+     - Testbench run ``workload``, busy-pair phase, not yet run
+   * - R6
+     - Block and fabric leave a core reset in different cycles. With a k-stage
+       reset tree, credits that the fabric returns in cycles 3 and 4 are lost
+       and the pair never commits. At assertion, commits from before the reset
+       enter the reset fabric for k + 1 cycles.
+     - Blocks function
+     - Transfer outputs are gated by the asynchronously asserted reset.
+       Helvite-IWQ interface, section 7.1, states the minimum reset width and
+       the first cycles in which credits are counted and returned.
+     - Testbench run ``core_reset``, not yet run
+   * - R7
+     - Registers behind a closed clock gate miss the synchronous reset. Owned
+       entry 37 and its staged line survive a 20-cycle core reset and launch
+       afterwards.
+     - Blocks function
+     - Clock gates open while their local reset is asserted.
+     - Testbench run ``core_reset``, not yet run
+   * - R8
+     - Shift mode fails. A ``scan_en`` captured in a scan flop follows scan
+       data, gated registers get no shift hold repair when the flow holds
+       ``scan_en`` at 1, and reset synchronizers would need a scan flop with a
+       reset, which ASAP7 lacks.
+     - Blocks sign-off
+     - ``scan_en`` and ``test_mode`` are buffered nets, left free in the flow's
+       constraints. Both stages of each reset synchronizer are non-scan.
+     - Scan shift simulation of each chain and shift-mode hold at the fast
+       corner, not yet run
+   * - R9
+     - An APB transfer that starts in the first ``pclk`` cycle after
+       ``presetn`` rises meets a bridge still in reset, and is lost or hangs.
+     - Blocks function
+     - The slave holds ``pready`` low in reset and decodes a transfer from
+       ``psel`` and ``penable``.
+     - Testbench run ``apb_reset``, not yet run
+   * - R10
+     - A spine of 60 to 90 um cannot hold the 1,670 west-edge pins on M4 and
+       M6 two tracks apart, which need 92 um, and leaves too few tracks beside
+       the keep-out.
+     - Blocks the floorplan
+     - Spine of 95 um, block of about 702 x 263 um.
+     - Pins per edge in the floorplan check and global-route overflow beside
+       the keep-out, not yet run
+   * - R11
+     - Buffering each partition's commits in the top (8 x 2 x 697 flops) puts
+       the top at 25,000 cells or more against an estimate of 16,000.
+     - Degrades the size estimate
+     - Scheduled commits remove the buffers. The top is counted at its first
+       synthesis.
+     - Cell count of the top's first synthesis, in a run record, not yet run
+   * - R12
+     - About 800 timed macro inputs per partition exceed the B0 budget of
+       about 780 changed instances if A0 leaves no margin.
+     - Degrades a target
+     - A0 carries B0's extra 5 ps of hold at macro pins and on shift paths,
+       and keeps broadcast and spine nets under 110 ps.
+     - B0 ECO run, changed cells against 3%, not yet run
+   * - R13
+     - The credit loop from a partition's request output register through the
+       top's request buffer and back is four cycles. With two-entry buffers a
+       busy port sends one request every two cycles, and its commits fall to
+       half a line a cycle.
+     - Degrades a locked goal
+     - Request buffers of four entries (Helvite-IWQ specification, section
+       5.3).
+     - Testbench run ``workload``, ``port_lines_per_cycle``, not yet run
