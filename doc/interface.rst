@@ -393,5 +393,6 @@ Pin                 Dir   Width  Function
 
 A line whose ``cmt_go`` is at the partition's pins in cycle g is on
 ``cmt_*`` in cycle g + 3 and in the stop's output register in cycle g + 4. The
-partition removes it from its launch window at that edge, so that a snoop
-decided at the same edge no longer sees it.
+partition removes it from its launch window at that edge. A snoop decided at
+edge g + 4 still sees it and answers ahead, as section 5.5 requires, and a
+snoop decided at edge g + 5 no longer does.
