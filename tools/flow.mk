@@ -1,0 +1,170 @@
+# ============================================================================
+# flow.mk    gatesyn, laypnr and eqcheck rules for each level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools and libraries
+# ----------------------------------------------------------------------------
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD     := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+GATESYN  := gatesyn
+LAYPNR   := $(shell command -v laypnr)
+OPENROAD := $(shell command -v openroad)
+EQCHECK  := eqcheck
+
+ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_CELLS := $(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
+                     $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# Make's dates are not used. The .in stamp holds the hash of the stage's
+# input files and of the stamp before it, and is rewritten only when that
+# hash changes; the stage runs when its .in is newer than its .out. Comment
+# lines of make files do not count.
+#
+# $(1) level, $(2) stage, $(3) stage before, $(4) input files, $(5) recipe,
+# $(6) results whose hash the .out holds in place of the .in's, so that an
+# unchanged netlist stops the chain
+define stage
+$(BUILD)/$(1)/stamps/$(2).in: $(if $(3),$(BUILD)/$(1)/stamps/$(3).out) FORCE
+	@mkdir -p $$(@D)
+	@{ $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).out;) sha256sum $(filter-out %.mk,$(4)) /dev/null; \
+	   $(foreach mk,$(filter %.mk,$(4)),sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$$$$/d' $(mk);) } \
+	   | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/$(2).out: $(BUILD)/$(1)/stamps/$(2).in
+	@echo "== $(1) $(2)"
+	@start=$$$$(date +%s); \
+	{ $(5); } && \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/stamps/times.txt
+	@$(if $(6),sha256sum $(6) | sha256sum > $$@,cp $$< $$@)
+endef
+
+# ----------------------------------------------------------------------------
+# Level rules
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) RTL files
+define level
+
+$(1)_BUILD   := $(BUILD)/$(1)
+$(1)_CONFIG  := $(ROOT)/flow/$(1)/config.mk
+$(1)_SDC     := $(ROOT)/constraints/$(1).sdc
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
+$(1)_FLOW    := $(ROOT)/flow/$(1)
+$(1)_COMMON  := $(ROOT)/flow/common
+
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_BUILD) FLOW_HOME=$(FLOW_HOME) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) SDC_FILE=$$($(1)_SDC) \
+    SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+    -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# Synthesis
+$(call stage,$(1),synth,,$(2) $$($(1)_SDC) $(ROOT)/tools/synth.tcl,\
+    cd $(ROOT) && $(GATESYN) tools/synth.tcl $(1) $$($(1)_SDC) $$($(1)_BUILD)/synth $(NUM_CORES) \
+        > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }; \
+    mkdir -p $$($(1)_RESULTS) && \
+    cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v && \
+    cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc && \
+    $$($(1)_ORFS) do-1_synth,\
+    $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc)
+
+$(BUILD)/$(1)/stamps/synth.in: | $(BUILD)/$(1)/synth
+$(BUILD)/$(1)/synth:
+	mkdir -p $$@
+
+# Floorplan
+$(call stage,$(1),2_1_floorplan,synth,$(ROOT)/flow/$(1)/config.mk $$(wildcard $$($(1)_FLOW)/floorplan.tcl) $$($(1)_COMMON)/scan_swap.tcl,\
+    $$($(1)_ORFS) do-2_1_floorplan)
+$(call stage,$(1),2_2_floorplan_macro,2_1_floorplan,$$(wildcard $$($(1)_FLOW)/macros.tcl $$($(1)_FLOW)/pins.tcl $$($(1)_FLOW)/line_slices.tcl),\
+    $$($(1)_ORFS) do-2_2_floorplan_macro)
+$(call stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,$$(wildcard $$($(1)_FLOW)/tapcell.tcl),\
+    $$($(1)_ORFS) do-2_3_floorplan_tapcell)
+$(call stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,$$(wildcard $$($(1)_FLOW)/pdn.tcl),\
+    $$($(1)_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# Placement; the timing repair's database becomes 3_place.odb, from which
+# the clock tree starts
+$(call stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,$$($(1)_COMMON)/scan_stitch.tcl,\
+    $$($(1)_ORFS) do-3_1_place_gp_skip_io)
+$(call stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,,\
+    $$($(1)_ORFS) do-3_2_place_iop)
+$(call stage,$(1),3_3_place_gp,3_2_place_iop,,\
+    $$($(1)_ORFS) do-3_3_place_gp)
+$(call stage,$(1),3_4_place_resized,3_3_place_gp,,\
+    $$($(1)_ORFS) do-3_4_place_resized)
+$(call stage,$(1),3_5_place_dp,3_4_place_resized,,\
+    $$($(1)_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+$(call stage,$(1),3_6_place_repair_timing,3_5_place_dp,,\
+    $$($(1)_ORFS) do-3_6_place_repair_timing && \
+    cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb)
+
+# Placed DEF and abstract, each timing view in a session of its own, from
+# an SDC without the driving cells, whose arcs would enter every view
+$(call stage,$(1),views,3_6_place_repair_timing,$$($(1)_COMMON)/write_views.tcl,\
+    mkdir -p $$($(1)_BUILD)/views && \
+    grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$($(1)_BUILD)/views/$(1).sdc && \
+    for view in layout slow fast; do \
+        $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$view \
+            VIEW=$$$$view VIEWS_DIR=$$($(1)_BUILD)/views || exit 1; \
+    done)
+
+# Picture of the placed partition
+$(call stage,$(1),picture,views,$$($(1)_COMMON)/save_picture.tcl,\
+    QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/save_picture.tcl \
+        RUN_LOG_NAME_STEM=picture OPENROAD_EXE=$(OPENROAD) \
+        DEF_FILE=$$($(1)_BUILD)/views/$(1).def PICTURE=$$($(1)_BUILD)/place.png)
+
+# Floorplan and scan targets, checked on the placed DEF or on CHECK_DEF
+.PHONY: $(1)-check
+$(1)-check: $(BUILD)/$(1)/stamps/views.out
+	$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    OPENROAD_EXE=$(OPENROAD) DEF_FILE=$$(or $$(CHECK_DEF),$$($(1)_BUILD)/views/$(1).def)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder: it runs
+# in the build folder's real path, with its inputs one folder below. The
+# scan outputs leave both sides, and scan_en is held at 0.
+$(1)_PROOF = $$(realpath $(BUILD))/$(1)/eqcheck
+
+$(call stage,$(1),eqcheck,3_6_place_repair_timing,$(2) $(ROOT)/tools/proof.sh $(ROOT)/flow/common/write_proof_netlist.tcl,\
+    rm -rf $$($(1)_PROOF) && mkdir -p $$($(1)_PROOF)/in && \
+    $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_proof_netlist.tcl RUN_LOG_NAME_STEM=proof_netlist \
+        PROOF_NETLIST=$$($(1)_PROOF)/in/net.v > $$($(1)_PROOF)/netlist.log 2>&1 && \
+    LEVEL=$(1) PROOF_DIR=$$($(1)_PROOF) STAGES=$$($(1)_BUILD)/synth/stages THREADS=$(NUM_CORES) \
+        LIBS="$(SLOW_CELLS) $(MACRO_LIBS)" RTL="$(2)" sh $(ROOT)/tools/proof.sh)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-picture $(1)-eqcheck
+$(1)-synth:     $(BUILD)/$(1)/stamps/synth.out
+$(1)-floorplan: $(BUILD)/$(1)/stamps/2_4_floorplan_pdn.out
+$(1)-place:     $(BUILD)/$(1)/stamps/3_6_place_repair_timing.out
+$(1)-views:     $(BUILD)/$(1)/stamps/views.out
+$(1)-picture:   $(BUILD)/$(1)/stamps/picture.out
+$(1)-eqcheck:   $(BUILD)/$(1)/stamps/eqcheck.out
+
+endef
+
+IWQ_PART_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/part/*.sv))
+
+$(eval $(call level,iwq_part,$(IWQ_PART_RTL)))
