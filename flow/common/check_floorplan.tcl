@@ -1,0 +1,279 @@
+# ============================================================================
+# check_floorplan.tcl    Placed partition against its floorplan targets
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set failures 0
+proc check {ok text} {
+    upvar failures failures
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Standard cells, taps and macros over the core, 52% within 3 points
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+check [expr {abs($utilization - 52.0) <= 3.0}] [format "utilization %.1f%% (52 +- 3)" $utilization]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set max_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+check [expr {$::env(MAX_ROUTING_LAYER) eq "M6"}] "flow routes up to $::env(MAX_ROUTING_LAYER) (M6)"
+
+set misplaced {}
+set high      {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set side [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : "other"}]
+
+    if {[regexp {^(rp_|scan_)} $name]} {
+        set wanted north
+    } else {
+        set wanted south
+    }
+    if {$side ne $wanted} {
+        lappend misplaced "$name ($side)"
+    }
+    set layer [[$box getTechLayer] getRoutingLevel]
+    if {$layer > $max_layer || [[$box getTechLayer] getDirection] ne "VERTICAL"} {
+        lappend high $name
+    }
+}
+check [expr {[llength $misplaced] == 0}] "ingress and scan pins north, fabric pins south [lrange $misplaced 0 4]"
+check [expr {[llength $high] == 0}] "pins on vertical layers up to $::env(MAX_ROUTING_LAYER) [lrange $high 0 4]"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set above {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $max_layer} {
+                lappend above [$net getName]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} {
+                lappend above [$net getName]
+            }
+        }
+    }
+}
+check [expr {[llength $above] == 0}] "no wire above $::env(MAX_ROUTING_LAYER) [lrange [lsort -unique $above] 0 4]"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# One row across the middle; west to east, each pair is a mirrored macro
+# with its pins east, a channel, and a macro with its pins west
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set macros [lmap item [lsort -integer -index 0 $macros] {lindex $item 1}]
+
+set rows   [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]
+set first  [[lindex $macros 0] getBBox]
+set centre [expr {([$first yMin] + [$first yMax]) / 2.0}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+check [expr {[llength $rows] == 1 && abs($centre - $middle) < 0.05 * [$core dy]}] \
+    [format "macros in one row, centre %.1f um from the core's middle" [expr {($centre - $middle) / $dbu}]]
+
+set wrong {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set inst [lindex $macros $i]
+    set wanted [expr {$i % 2 == 0 ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $wanted} {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+    if {$i == 0} {
+        continue
+    }
+    set west [[lindex $macros [expr {$i - 1}]] getBBox]
+    set gap  [expr {[[$inst getBBox] xMin] - [$west xMax]}]
+    if {$i % 2 == 1 && $gap <= 0} {
+        lappend wrong "[$inst getName] no channel"
+    }
+    if {$i % 2 == 0 && $gap != 0} {
+        lappend wrong "[$inst getName] not back to back"
+    }
+}
+check [expr {[llength $wrong] == 0}] "macro pairs face their channels, back to back [lrange $wrong 0 4]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Scan inputs and ports reached from a net through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        lappend scan_inputs [list [$bterm getName] $bterm]
+    }
+}
+
+set chained [dict create]
+set lengths {}
+set broken  {}
+foreach item [lsort -dictionary -index 0 $scan_inputs] {
+    set bterm [lindex $item 1]
+    set net [$bterm getNet]
+    set length 0
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend broken "[$bterm getName] after $length flops"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match *dbBTerm $load]} {
+            regexp {\[([0-9]+)\]} [$bterm getName] -> first
+            regexp {\[([0-9]+)\]} [$load getName] -> last
+            if {$first ne $last} {
+                lappend broken "[$bterm getName] ends at [$load getName]"
+            }
+            break
+        }
+        set flop [$load getInst]
+        dict set chained [$flop getName] 1
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+check [expr {[llength $lengths] == 4 && [llength $broken] == 0}] "4 chains from scan_in\[k\] to scan_out\[k\] [lrange $broken 0 3]"
+check [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chains balanced: $lengths"
+
+# Every flop is a scan flop on a chain, but for reset synchronizers (with
+# an asynchronous clear) and first stages whose data come from a flop of
+# another clock root
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+set outside {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || [dict exists $chained [$inst getName]]} {
+        continue
+    }
+    if {[string match DFFASR* $master]} {
+        continue
+    }
+    set source [$inst findITerm D]
+    set driver ""
+    set net [$source getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [regexp {^(DFF|SDF)} [[$driver getMaster] getName]] \
+            && [clock_root $driver] ne [clock_root $inst]} {
+        continue
+    }
+    lappend outside [$inst getName]
+}
+check [expr {[llength $outside] == 0}] "every flop but synchronizer stages on a chain ([llength $outside] off) [lrange $outside 0 4]"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures > 0} {
+    puts "Floorplan check: $failures failed"
+    exit 1
+}
+puts "Floorplan check: all passed"
+exit 0
