@@ -135,6 +135,13 @@ $(1)-check: $(BUILD)/$(1)/stamps/views.out
 	$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    OPENROAD_EXE=$(OPENROAD) DEF_FILE=$$(or $$(CHECK_DEF),$$($(1)_BUILD)/views/$(1).def)
 
+# Placement gate: SDC queries, unconstrained endpoints, macros, supplies
+.PHONY: $(1)-gate
+$(1)-gate: $(BUILD)/$(1)/stamps/views.out
+	$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/check_place.tcl RUN_LOG_NAME_STEM=check_place \
+	    OPENROAD_EXE=$(OPENROAD) DEF_FILE=$$(or $$(CHECK_DEF),$$($(1)_BUILD)/views/$(1).def) \
+	    CHECK_SDC=$$(or $$(CHECK_SDC),$$($(1)_SDC))
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
