@@ -216,11 +216,11 @@ leaving line (``SEES_LEAVING`` true), so that ``ahead`` is 1 and the commit
 delivered in cycle R - 4 is the one that ``ahead`` allows, as section 5.5
 states. This keeps the full-address compare on the window registers as they
 stand before the edge, with no mask from the launch pipe in the one-cycle
-decision. Section 9 of the interface should be changed to say that a snoop
-decided at the edge of delivery still sees the line, and that the line counts
-as ahead up to and including that edge. The other repair, keeping section 9
-and moving the boundary of section 5.5 to "cycle R - 4 or earlier" and "cycle
-R - 3 or later", was not modelled. The directed case is
+decision. Section 9 of the interface now says that a snoop decided at the edge
+of delivery still sees the line, and that the line counts as ahead up to and
+including that edge. The other repair, keeping the old section 9 and moving
+the boundary of section 5.5 to "cycle R - 4 or earlier" and "cycle R - 3 or
+later", was not modelled. The directed case is
 ``tests/cases/snoop_at_delivery_edge.rst``.
 
 7 Decisions
@@ -251,8 +251,11 @@ the specification.
 6. Window room counts the lines in the window, including a launched line not
    yet delivered, and every record read in flight, including the one checked
    at this edge.
-7. The uniqueness check compares with every window line, including a line
-   delivered at the same edge.
+7. The uniqueness check may leave out the line delivered at the same edge,
+   as the RTL does (``UNIQUE_PAST_LEAVING`` true). A snoop decided at that
+   edge still sees the leaving line by decision 1, and one decided later sees
+   the new line. The model passes either way with the same 116,866 states, so
+   at this size the two rules were not told apart.
 8. The replay search looks at the entry states of the cycle before the edge
    and starts only when no replay is in progress.
 9. The home returns commit credits whatever snoops it holds. The

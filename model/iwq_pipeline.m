@@ -24,6 +24,10 @@ const
   -- of a snoop decided at the same edge. False checks that text as written.
   SEES_LEAVING  : true;
 
+  -- The RTL's uniqueness check leaves out the line that leaves the window at
+  -- this edge, so a second line of its address may enter at the same edge.
+  UNIQUE_PAST_LEAVING : true;
+
 type
   index_t  : 0..DEPTH-1;
   count_t  : 0..DEPTH;
@@ -313,7 +317,8 @@ begin
     elsif take[e] & SNOOP_WINS then
       check_fail := true;
     elsif WINDOW_UNIQUE
-          & exists k : slot_t do k < win_count & window[k].addr = entry[e].addr end then
+          & exists k : slot_t do k < win_count & window[k].addr = entry[e].addr
+                                 & !(UNIQUE_PAST_LEAVING & k = 0 & launch3.valid) end then
       check_fail := true;
     else
       check_ok := true;
