@@ -272,7 +272,32 @@ after ``cmt_go`` at the pins. The entry is then FREE and the head advances. The
 window line is removed when the line reaches the stop's output register, one
 cycle after it leaves the partition.
 
-4.8 Memories
+4.8 Rules from the protocol models
+----------------------------------
+
+The protocol models (Helvite-IWQ protocol models, section 7) settled the rules
+below, which the RTL follows.
+
+- A snoop decided at the edge at which a line reaches the stop's output
+  register still sees the line in the window and answers ahead.
+- A grant reaches its entry no later than a snoop that is on the pins in the
+  same or a later cycle, so the top never holds a grant back.
+- An entry whose new request is still in the FIFO is marked STALE by a
+  matching snoop. The request is sent unchanged, its grant is discarded, and
+  the entry is replayed.
+- The commit engine and the replay search decide from the entry states of the
+  cycle before the edge. A read whose entry is taken fails at its check.
+- Window room counts every line in the window, launched or not, and every
+  record read in flight.
+- The uniqueness check leaves out the line that leaves the window at this
+  edge, so a second line of the same address may enter at that edge.
+- The home returns commit credits whatever snoops it holds, or the block and
+  the fabric deadlock.
+
+Progress of one port under steady contention for one line depends on the
+home, which must let a granted line stay granted long enough to commit.
+
+4.9 Memories
 ------------
 
 The ten ``fakeregfile_128x64`` macros are 1R1W, 128 words of 64 bits, 8.36 x
