@@ -6,9 +6,149 @@ include = "signoff/iwq_part.limits.toml"
 design  = "designs/iwq_part.json"
 
 # ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/iwq_part/synth/iwq_part.v"
+def   = "build/iwq_part/final/iwq_part.def"
+gds   = "build/iwq_part/final/iwq_part.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# One SDC; SIGNOFF_MODE sets the period and scan_en
+[[mode]]
+name = "func"
+sdc  = ["constraints/iwq_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iwq_part.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived from the top's floorplan in Helvite-IWQ timing budgets, section 3.
+# Every minimum is 0.
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Root port and scan, beside top-level ports
+[[timing.port]]
+name      = ["rp_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name      = ["rp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.010]
+output_ns = [0.0, 4.130]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 4.380]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.010]
+output_ns = [0.0, 4.010]
+
+# Reset tree register beside the partition
+[[timing.port]]
+name     = ["core_rst_n"]
+input_ns = [0.0, 0.080]
+
+# Register block at the west end of the spine
+[[timing.port]]
+name     = ["cfg_*"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = ["sts_*"]
+output_ns = [0.0, 0.680]
+
+# Pair arbiter at the column's center
+[[timing.port]]
+name      = ["req_*"]
+input_ns  = [0.0, 0.130]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = ["gnt_*"]
+input_ns = [0.0, 0.130]
+
+[[timing.port]]
+name      = ["cmt_avail"]
+output_ns = [0.0, 0.280]
+
+# cmt_go in; the line out through the pair multiplexer to the stop
+[[timing.port]]
+name      = ["cmt_*"]
+input_ns  = [0.0, 0.130]
+output_ns = [0.0, 0.320]
+
+# Broadcast and merge registers at the spine's center
+[[timing.port]]
+name     = ["snp_*"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name      = ["srsp_*"]
+output_ns = [0.0, 0.260]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones and are stitched by placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The M5 and M6 straps are the supply pins; the top joins them from M7
+[routing]
+top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The six state codes leave 3'b101 and 3'b111 unused
+[[coverage.exclude]]
+module = "iwq_snoop_match"
+text   = ["default: begin"]
+reason = "state_q is reset to FREE and only ever loaded with one of the six state codes, so no entry reaches 3'b101 or 3'b111"
