@@ -293,8 +293,8 @@ returns no credit until cycle 4 after release. The root ports and the fabric
 share the core reset, so the fabric drops its state too. While ``core_rst_n``
 is low, no port accepts a transfer, and no input valid or credit has effect.
 
-The outputs that signal a transfer are gated by the synchronizer's output,
-which falls with ``core_rst_n``. ``pready`` is gated in the same way by the
+The outputs that signal a transfer are gated by the outputs of the core reset
+synchronizers, which fall with ``core_rst_n``. ``pready`` is gated in the same way by the
 output of the ``presetn`` synchronizer. These are the only combinational paths
 from an input to an output.
 

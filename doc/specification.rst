@@ -125,8 +125,11 @@ Every register leaves reset at edge 4, which is why the block counts its first
 inbound credit at edge 4 and returns its first credit in cycle 4. At assertion
 the synchronizer clears at once and the registers are reset from the third edge
 after the fall. The outputs that signal a transfer (``rp{p}_ready``, the valids
-and the credit outputs) are gated in the top by the synchronizer's output, so
-they fall with ``core_rst_n`` rather than three edges later. A clock gate opens
+and the credit outputs) are gated in the top by a synchronizer's output, so
+they fall with ``core_rst_n`` rather than three edges later. The root ports'
+ready outputs use the synchronizer of ``iwq_reset_ctrl``, and each stop has a
+synchronizer of its own beside its pins, because the east stops lie 700 um
+from the reset controller. A clock gate opens
 while its local reset is asserted, so that gated registers are reset too.
 What a core reset does at the pins is given in Helvite-IWQ interface, section
 7.1.
