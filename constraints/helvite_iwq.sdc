@@ -163,11 +163,13 @@ set_input_delay  {*}$apb_outside -min 0              [get_ports test_mode]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# core_rst_n clears its synchronizers at once, and the core one's output
-# gates rp*_ready and the fabric valids and credits. One core period, from
-# which the bound takes those outputs' budgets, puts them low before the
-# partner's next edge. In shift the same path runs through the test bypass.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+# core_rst_n clears its synchronizers at once, and their outputs gate
+# rp*_ready and the fabric valids and credits. Two core periods, from which
+# the bound takes those outputs' budgets, put them low by the partner's second
+# edge. The partners share the reset and drop whatever they sample in that
+# window, and one period left the east stops 700 um from the west pin short.
+# In shift the same path runs through the test bypass.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] [expr {2 * $core_period}]
 
 # The release is taken up by two-flop synchronizers, so there is no hold
 # or removal requirement against the raw edge.

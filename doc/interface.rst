@@ -278,8 +278,8 @@ be one edge later than in simulation.
 Event                                         When
 ============================================  ==========================================
 Minimum width of ``core_rst_n`` low           2 cycles of ``core_clk``
-``rp{p}_ready``, every ``valid`` and credit   0 as soon as ``core_rst_n`` falls
-output
+``rp{p}_ready``, every ``valid`` and credit   0 asynchronously after ``core_rst_n`` falls,
+output                                        within two cycles
 Internal state reset                          From the third edge after the fall
 ``rp{p}_ready`` may rise                      In cycle 4 after release
 First inbound credit counted                  A pulse sampled at edge 4; earlier ones are ignored

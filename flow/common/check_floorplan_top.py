@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan_top.py    Floorplan rules of the top level
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+SPINE_MIN      = 95.0
+SPINE_MAX      = 95.5
+CHANNEL_MAX    = 10.0
+KEEPOUT_SIZE   = 25.0
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SIGNAL_TOP     = "M7"
+LAYER_ORDER    = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+VERTICAL       = {"M1", "M3", "M5", "M7", "M9"}
+HORIZONTAL     = {"M2", "M4", "M6", "M8"}
+TRACKS         = {"M3": (0.009, 0.036), "M5": (0.012, 0.048), "M7": (0.016, 0.064),
+                  "M4": (0.012, 0.048), "M6": (0.016, 0.064)}
+TOLERANCE      = 0.0015
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+
+def read_lef_macro(path, name):
+    text = open(path).read()
+    body = re.search(rf"MACRO\s+{name}\b(.*?)\nEND\s+{name}", text, re.S).group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
+    pins = {}
+    for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1", body, re.S):
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
+        if rect:
+            x1, y1, x2, y2 = map(float, rect.groups())
+            pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return width, height, pins
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": defaultdict(list),
+              "special": [], "wired_layers": Counter()}
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(v) for v in re.findall(r"-?\d+", line)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        statement.append(line.strip())
+        if not line.rstrip().endswith(";"):
+            continue
+        text = " ".join(statement)
+        statement = []
+        parse_statement(design, section, text)
+    return design
+
+
+def parse_statement(design, section, text):
+    dbu = design["dbu"]
+    if section == "COMPONENTS":
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = (master, status, float(x) / dbu, float(y) / dbu, orient)
+    elif section == "PINS":
+        name = text.split()[1].replace("\\", "")
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+        use = re.search(r"\+\s+USE\s+(\S+)", text)
+        if layer and placed:
+            lx1, ly1, lx2, ly2 = (float(v) / dbu for v in layer.groups()[1:])
+            x, y = (float(v) / dbu for v in placed.groups()[:2])
+            orient = placed.group(3)
+            if orient in ("E", "W", "FE", "FW"):
+                lx1, ly1, lx2, ly2 = ly1, lx1, ly2, lx2
+            rect = (x + min(lx1, lx2), y + min(ly1, ly2), x + max(lx1, lx2), y + max(ly1, ly2))
+            design["pins"][name] = (layer.group(1), rect, use.group(1) if use else "SIGNAL")
+        else:
+            design["pins"][name] = (None, None, use.group(1) if use else "SIGNAL")
+    elif section == "BLOCKAGES":
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if rect:
+            box = tuple(float(v) / dbu for v in rect.groups())
+            layer = re.search(r"-\s+LAYER\s+(\S+)", text)
+            design["blockages"].append(("PLACEMENT" if layer is None else layer.group(1), box,
+                                        "+ SOFT" in text or "+ PARTIAL" in text))
+    elif section == "NETS":
+        name = text.split()[1].replace("\\", "")
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]):
+            design["nets"][name].append((inst.replace("\\", ""), pin.replace("\\", "")))
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
+            design["wired_layers"][layer] += 1
+    elif section == "SPECIALNETS":
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)+)", text):
+            coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)", points)
+            (x1, y1), (x2, y2) = coords[0], coords[-1]
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = float(width) / 2
+            x1, y1, x2, y2 = (float(v) for v in (x1, y1, x2, y2))
+            if x1 == x2:
+                box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            else:
+                box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+            design["special"].append((layer, tuple(v / dbu for v in box)))
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("PASS  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + TOLERANCE and outer[1] <= inner[1] + TOLERANCE and
+            outer[2] >= inner[2] - TOLERANCE and outer[3] >= inner[3] - TOLERANCE)
+
+
+def on_track(value, layer):
+    offset, pitch = TRACKS[layer]
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) * pitch < TOLERANCE
+
+
+def edge_of(rect, die):
+    distances = {"west": rect[0] - die[0], "east": die[2] - rect[2],
+                 "south": rect[1] - die[1], "north": die[3] - rect[3]}
+    side = min(distances, key=distances.get)
+    return side if distances[side] < TOLERANCE else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("partition_lef")
+    parser.add_argument("config")
+    args = parser.parse_args()
+
+    design = read_def(args.def_file)
+    part_width, part_height, part_pins = read_lef_macro(args.partition_lef, "iwq_part")
+    report = Report()
+    die = design["die"]
+    die = tuple(v / design["dbu"] for v in die)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # Die, rows of partitions, channels and spine
+    partitions = {name: value for name, value in design["components"].items() if value[0] == "iwq_part"}
+    report.check(sorted(partitions) == [f"u_part_{p}" for p in range(8)],
+                 f"eight partitions u_part_0 to u_part_7 ({len(partitions)} found)")
+    if len(partitions) != 8:
+        return report.failures
+
+    for p in range(8):
+        master, status, x, y, orient = partitions[f"u_part_{p}"]
+        north = p < 4
+        want_orient = "N" if north else "FS"
+        want_y = die[3] - part_height if north else die[1]
+        report.check(orient == want_orient and abs(y - want_y) < TOLERANCE and status in ("FIXED", "FIRM"),
+                     f"u_part_{p} in the {'north' if north else 'south'} row, {orient} at y {y:.3f} (wants {want_orient} at {want_y:.3f}), {status}")
+        report.check(abs(x / 0.432 - round(x / 0.432)) * 0.432 < TOLERANCE,
+                     f"u_part_{p} at x {x:.3f} on the 0.432 um column grid")
+
+    for row in (range(0, 4), range(4, 8)):
+        xs = [partitions[f"u_part_{p}"][2] for p in row]
+        report.check(xs == sorted(xs) and abs(xs[0] - die[0]) < TOLERANCE and die[2] - (xs[-1] + part_width) < 0.1,
+                     f"row {list(row)} west to east, flush with the side edges")
+        for west, east in zip(xs, xs[1:]):
+            channel = east - west - part_width
+            report.check(0 <= channel <= CHANNEL_MAX, f"channel {channel:.3f} um at x {west + part_width:.3f}")
+
+    spine = die[3] - 2 * part_height - die[1]
+    report.check(SPINE_MIN <= spine <= SPINE_MAX, f"spine {spine:.3f} um high")
+    report.check(die_width <= 4 * part_width + 3 * CHANNEL_MAX + 0.1,
+                 f"die {die_width:.3f} x {die_height:.3f} um")
+    spine_box = (die[0], die[1] + part_height, die[2], die[3] - part_height)
+
+    # Keep-out
+    center_x = die[0] + die_width / 3
+    center_y = (spine_box[1] + spine_box[3]) / 2
+    keepout = (center_x - KEEPOUT_SIZE / 2, center_y - KEEPOUT_SIZE / 2,
+               center_x + KEEPOUT_SIZE / 2, center_y + KEEPOUT_SIZE / 2)
+    blocked = {layer for layer, box, soft in design["blockages"] if covers(box, keepout) and not soft}
+    report.check("PLACEMENT" in blocked, f"hard placement blockage over the keep-out {keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f}")
+    missing = [layer for layer in KEEPOUT_LAYERS if layer not in blocked]
+    report.check(not missing, f"routing blockages on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]} over the keep-out (missing {missing})")
+    crossing = Counter(layer for layer, box in design["special"] if layer in KEEPOUT_LAYERS and overlaps(box, keepout))
+    report.check(not crossing, f"no supply wire below M8 in the keep-out ({dict(crossing)})")
+    inside = []
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master != "iwq_part" and keepout[0] <= x < keepout[2] and keepout[1] <= y < keepout[3]:
+            inside.append(name)
+    report.check(not inside, f"no cell in the keep-out ({len(inside)}{', such as ' + inside[0] if inside else ''})")
+
+    # Pins by edge and layer
+    per_edge = defaultdict(Counter)
+    misplaced = []
+    for name, (layer, rect, use) in design["pins"].items():
+        if rect is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        side = edge_of(rect, die)
+        if use in ("POWER", "GROUND"):
+            per_edge["supply"][layer] += 1
+            continue
+        per_edge[side][layer] += 1
+        if side in ("north", "south") and layer not in VERTICAL:
+            misplaced.append(f"{name} on {layer} at the {side} edge")
+        if side in ("west", "east"):
+            if layer not in HORIZONTAL:
+                misplaced.append(f"{name} on {layer} at the {side} edge")
+            if not (spine_box[1] <= rect[1] and rect[3] <= spine_box[3]):
+                misplaced.append(f"{name} outside the spine")
+        if side is None:
+            misplaced.append(f"{name} off the die edge")
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP):
+            misplaced.append(f"{name} above {SIGNAL_TOP}")
+        if layer in TRACKS:
+            along = (rect[0] + rect[2]) / 2 if layer in VERTICAL else (rect[1] + rect[3]) / 2
+            if not on_track(along, layer):
+                misplaced.append(f"{name} off the {layer} tracks")
+
+        expected = expected_edge(name)
+        if expected and side != expected:
+            misplaced.append(f"{name} on the {side} edge, wants {expected}")
+
+    for side in ("north", "south", "west", "east", "supply"):
+        layers = ", ".join(f"{layer} {count}" for layer, count in sorted(per_edge[side].items()))
+        print(f"      {side:5s} edge {sum(per_edge[side].values()):5d} pins: {layers}")
+    report.check(not misplaced, f"pins on their edges, layers and tracks ({len(misplaced)} wrong{': ' + '; '.join(misplaced[:5]) if misplaced else ''})")
+
+    # Root-port and partition scan pins straight over the partition's pins
+    crooked = []
+    paired = 0
+    for port, (layer, rect, use) in design["pins"].items():
+        target = partition_pin(port)
+        if target is None:
+            continue
+        inst, pin = target
+        master, status, x, y, orient = partitions[inst]
+        local_x, local_y = part_pins[pin]
+        pin_x = x + (part_width - local_x if orient in ("FN", "S") else local_x)
+        paired += 1
+        if rect is None or abs((rect[0] + rect[2]) / 2 - pin_x) > TOLERANCE:
+            crooked.append(port)
+    report.check(paired > 0 and not crooked,
+                 f"{paired} ports straight over the partitions' pins ({len(crooked)} off{', such as ' + crooked[0] if crooked else ''})")
+
+    # Top's own scan chains, through any repair buffers
+    pins_of = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+    for chain in range(32, 36):
+        length, ending = trace_chain(design, pins_of, chain)
+        report.check(ending == f"scan_out[{chain}]" and length > 0,
+                     f"chain {chain}: scan_in[{chain}] through {length} flops to {ending}")
+
+    # Routing layers
+    config = open(args.config).read()
+    top = re.search(r"MAX_ROUTING_LAYER\s*\??=\s*(\S+)", config)
+    report.check(top is not None and top.group(1) == SIGNAL_TOP, f"flow routes signals up to {top.group(1) if top else 'an unset layer'}")
+    high = {layer: count for layer, count in design["wired_layers"].items()
+            if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP)}
+    report.check(not high, f"no signal wire above {SIGNAL_TOP} ({high})")
+    supply_top = {layer for layer, box in design["special"]}
+    report.check({"M8", "M9"} <= supply_top, f"supply mesh on M8 and M9 ({sorted(supply_top)})")
+
+    print(f"{report.failures} failed")
+    return report.failures
+
+
+def scan_loads(design, pins_of, net, seen):
+    """Scan inputs and scan_out ports that a net reaches through buffers and inverters"""
+    found = []
+    if net is None or net in seen:
+        return found
+    seen.add(net)
+    for inst, pin in design["nets"][net]:
+        if inst == "PIN":
+            if pin.startswith("scan_out"):
+                found.append((inst, pin))
+            continue
+        master = design["components"].get(inst, ("",))[0]
+        if pin == "SI" and master.startswith("SDF"):
+            found.append((inst, pin))
+        elif re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
+            found.extend(scan_loads(design, pins_of, pins_of[inst].get("Y"), seen))
+    return found
+
+
+def trace_chain(design, pins_of, chain):
+    net = pins_of["PIN"].get(f"scan_in[{chain}]")
+    length = 0
+    visited = set()
+    while True:
+        loads = scan_loads(design, pins_of, net, set())
+        if len(loads) != 1:
+            return length, f"{len(loads)} scan loads"
+        inst, pin = loads[0]
+        if inst == "PIN":
+            return length, pin
+        if inst in visited:
+            return length, "a loop"
+        visited.add(inst)
+        length += 1
+        net = pins_of[inst].get("QN")
+
+
+def partition_pin(port):
+    match = re.match(r"rp(\d)_(.*)$", port)
+    if match:
+        return f"u_part_{match.group(1)}", f"rp_{match.group(2)}"
+    match = re.match(r"scan_(in|out)\[(\d+)\]$", port)
+    if match and int(match.group(2)) < 32:
+        chain = int(match.group(2))
+        return f"u_part_{chain // 4}", f"scan_{match.group(1)}[{chain % 4}]"
+    return None
+
+
+def expected_edge(name):
+    match = re.match(r"rp(\d)_", name)
+    if match:
+        return "north" if int(match.group(1)) < 4 else "south"
+    match = re.match(r"fab(\d)_", name)
+    if match:
+        return "west" if int(match.group(1)) < 2 else "east"
+    match = re.match(r"scan_(?:in|out)\[(\d+)\]", name)
+    if match:
+        chain = int(match.group(1))
+        if chain < 32:
+            return "north" if chain < 16 else "south"
+        return "west"
+    if name == "core_clk":
+        return "north"
+    if name in ("pclk", "presetn", "core_rst_n", "test_mode", "scan_en", "psel", "penable", "pwrite", "pready", "pslverr") \
+            or re.match(r"(paddr|pwdata|prdata)\[", name):
+        return "west"
+    return None
+
+
+if __name__ == "__main__":
+    sys.exit(1 if main() else 0)
