@@ -70,7 +70,7 @@ $(1)_COMMON  := $(ROOT)/flow/common
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_BUILD) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) SDC_FILE=$$($(1)_SDC) \
-    SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+    CONSTRAINTS_SDC=$$($(1)_SDC) SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Synthesis
@@ -88,7 +88,7 @@ $(BUILD)/$(1)/synth:
 	mkdir -p $$@
 
 # Floorplan
-$(call stage,$(1),2_1_floorplan,synth,$(ROOT)/flow/$(1)/config.mk $$(wildcard $$($(1)_FLOW)/floorplan.tcl) $$($(1)_COMMON)/scan_swap.tcl,\
+$(call stage,$(1),2_1_floorplan,synth,$(ROOT)/flow/$(1)/config.mk $$(wildcard $$($(1)_FLOW)/floorplan.tcl $$($(1)_FLOW)/global_route.tcl) $$($(1)_COMMON)/scan_swap.tcl,\
     $$($(1)_ORFS) do-2_1_floorplan)
 $(call stage,$(1),2_2_floorplan_macro,2_1_floorplan,$$(wildcard $$($(1)_FLOW)/macros.tcl $$($(1)_FLOW)/pins.tcl $$($(1)_FLOW)/line_slices.tcl),\
     $$($(1)_ORFS) do-2_2_floorplan_macro)
@@ -118,10 +118,54 @@ $(call stage,$(1),3_6_place_repair_timing,3_5_place_dp,,\
 $(call stage,$(1),views,3_6_place_repair_timing,$$($(1)_COMMON)/write_views.tcl,\
     mkdir -p $$($(1)_BUILD)/views && \
     grep -v '^set_driving_cell' $$($(1)_RESULTS)/3_place.sdc > $$($(1)_BUILD)/views/$(1).sdc && \
-    for view in layout slow fast; do \
+    for view in layout slow typical fast; do \
         $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$view \
-            VIEW=$$$$view VIEWS_DIR=$$($(1)_BUILD)/views || exit 1; \
+            VIEW=$$$$view VIEW_DB=$$($(1)_RESULTS)/3_place.odb VIEWS_DIR=$$($(1)_BUILD)/views || exit 1; \
     done)
+
+# Clock tree; its hooks hang the macros' clock pins on the register tree,
+# source the SDC again for the tree's latency and repair
+$(call stage,$(1),4_1_cts,3_6_place_repair_timing,$$($(1)_COMMON)/clock_tree_pre.tcl $$($(1)_COMMON)/clock_tree_post.tcl,\
+    $$($(1)_ORFS) do-4_1_cts do-4_cts)
+
+# Routing, global then detailed, and filler cells
+$(call stage,$(1),5_1_grt,4_1_cts,$$(wildcard $$($(1)_FLOW)/global_route.tcl),\
+    $$($(1)_ORFS) do-5_1_grt)
+$(call stage,$(1),5_2_route,5_1_grt,$$(wildcard $$($(1)_FLOW)/macro_edges.tcl),\
+    $$($(1)_ORFS) do-5_2_route)
+$(call stage,$(1),5_3_fillcell,5_2_route,,\
+    $$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, extraction and report, then the GDS merge
+$(call stage,$(1),6_final,5_3_fillcell,,\
+    $$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+    $$($(1)_ORFS) do-gds)
+
+# Hand-off: the final database's files, the abstract, and each timing view
+# in a session of its own with the extracted wires
+$(1)_FINAL = $$($(1)_BUILD)/final
+
+$(call stage,$(1),handoff,6_final,$$($(1)_COMMON)/write_views.tcl,\
+    rm -rf $$($(1)_FINAL) && mkdir -p $$($(1)_FINAL) && \
+    for kind in def odb gds v spef sdc; do \
+        cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_FINAL)/$(1).$$$$kind || exit 1; \
+    done && \
+    grep -v '^set_driving_cell' $$($(1)_RESULTS)/6_final.sdc > $$($(1)_FINAL)/$(1)_views.sdc && \
+    for view in abstract slow typical fast; do \
+        $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=final_$$$$view \
+            VIEW=$$$$view VIEW_DB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+            VIEW_SDC=$$($(1)_FINAL)/$(1)_views.sdc VIEWS_DIR=$$($(1)_FINAL) || exit 1; \
+    done)
+
+# Clock tree insertion delay and skew of the final database, one session a
+# corner
+.PHONY: $(1)-clock-report
+$(1)-clock-report: $(BUILD)/$(1)/stamps/handoff.out
+	for corner in slow fast; do \
+	    $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$$$corner \
+	        CLOCK_CORNER=$$$$corner CLOCK_DB=$$($(1)_RESULTS)/6_final.odb CLOCK_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	        CLOCK_SDC=$$($(1)_RESULTS)/6_final.sdc || exit 1; \
+	done
 
 # Picture of the placed partition
 $(call stage,$(1),picture,views,$$($(1)_COMMON)/save_picture.tcl,\
@@ -169,6 +213,13 @@ $(1)-place:     $(BUILD)/$(1)/stamps/3_6_place_repair_timing.out
 $(1)-views:     $(BUILD)/$(1)/stamps/views.out
 $(1)-picture:   $(BUILD)/$(1)/stamps/picture.out
 $(1)-eqcheck:   $(BUILD)/$(1)/stamps/eqcheck.out
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-handoff
+$(1)-cts:       $(BUILD)/$(1)/stamps/4_1_cts.out
+$(1)-grt:       $(BUILD)/$(1)/stamps/5_1_grt.out
+$(1)-route:     $(BUILD)/$(1)/stamps/5_3_fillcell.out
+$(1)-final:     $(BUILD)/$(1)/stamps/6_final.out
+$(1)-handoff:   $(BUILD)/$(1)/stamps/handoff.out
 
 endef
 
