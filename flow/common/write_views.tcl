@@ -1,11 +1,11 @@
 # ============================================================================
-# write_views.tcl    Placed DEF, abstract and timing views
+# write_views.tcl    DEF, abstract and timing views of a saved stage
 # ============================================================================
 
 set name  $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(VIEW_DB)
 
 switch $::env(VIEW) {
     layout {
@@ -13,15 +13,37 @@ switch $::env(VIEW) {
         write_verilog $views/$name.v
         write_abstract_lef -bloat_occupied_layers $views/$name.lef
     }
+    abstract {
+        write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    }
     slow -
+    typical -
     fast {
-        # One corner's libraries alone, so that no arc takes another's delay
-        foreach lib $::env([string toupper $::env(VIEW)]_LIB_FILES) {
+        # One corner's libraries alone, so that no arc takes another's delay.
+        # The typical corner has no list of the flow's own; the register
+        # file's one view serves every corner.
+        if {$::env(VIEW) eq "typical"} {
+            set libraries [concat $::env(TC_NLDM_LIB_FILES) [lsearch -all -inline $::env(SLOW_LIB_FILES) *fakeregfile*]]
+        } else {
+            set libraries $::env([string toupper $::env(VIEW)]_LIB_FILES)
+        }
+        foreach lib $libraries {
             read_liberty $lib
         }
-        read_sdc $views/$name.sdc
+        if {[info exists ::env(VIEW_SDC)]} {
+            read_sdc $::env(VIEW_SDC)
+        } else {
+            read_sdc $views/$name.sdc
+        }
         source $::env(PLATFORM_DIR)/setRC.tcl
-        estimate_parasitics -placement
+
+        # Extracted wires and the built tree once routed
+        if {[info exists ::env(VIEW_SPEF)]} {
+            set_propagated_clock [all_clocks]
+            read_spef $::env(VIEW_SPEF)
+        } else {
+            estimate_parasitics -placement
+        }
 
         # The model holds the partition's own latency, not the source's
         set_clock_latency -source 0 [all_clocks]

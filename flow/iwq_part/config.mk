@@ -48,6 +48,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(dir $(DESIGN_CONFIG))../common/scan_
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))../common/dont_use.tcl
 
 export PLACE_DENSITY                    = 0.60
+
+# A site of room each side of each cell while spreading: the replay
+# search's AO32 and AO332 trees packed the rows at the centre channel's north
+# mouth, where global routing ran a track over capacity
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export TNS_END_PERCENT                  = 100
@@ -60,3 +65,30 @@ export TNS_END_PERCENT                  = 100
 # 4 to 6 ps that flat timing across the top loses inside a partition.
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+
+export PRE_CTS_TCL  = $(dir $(DESIGN_CONFIG))../common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/clock_tree_post.tcl
+
+# Repair waits for the hook after the tree, where the port budgets take the
+# tree's latency
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# CTS_ARGS replaces every other tree setting. The skew bound keeps the
+# registers on port paths near the mean arrival, which sign-off holds to
+# 5% of the period.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing and final
+# ----------------------------------------------------------------------------
+
+# Read at the floorplan for the placer's routability estimate, and again
+# ahead of global routing
+export FASTROUTE_TCL        = $(dir $(DESIGN_CONFIG))global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route.tcl
+
+export PRE_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))macro_edges.tcl
+
+# The register files have no layout
+export GDS_ALLOW_EMPTY = fakeregfile_128x64

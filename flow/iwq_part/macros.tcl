@@ -49,12 +49,27 @@ for {set k 0} {$k < 64} {incr k} {
 # Placement
 # ----------------------------------------------------------------------------
 
+# The pins are 24 nm wide at the macro's edge, with its supply bars on M4
+# 24 nm further in. Where an M5 track crossed a pin, the router dropped a
+# via on the pin whose enclosure broke spacing to a bar. Each pin edge
+# therefore lies 16 nm inside the nearest M5 track, which leaves every pin
+# between two tracks; channels widen by up to 47 nm for it.
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+set pin_clearance 16
+
+proc snap_up {value origin step} {
+    expr {$origin + (($value - $origin + $step - 1) / $step) * $step}
+}
+
 # In each pair the west macro is mirrored, so that its pins face east
-set x $x0
+set x [expr {[snap_up [expr {$x0 + $width + $pin_clearance}] $m5_origin $m5_step] - $pin_clearance - $width}]
 set index 0
 foreach slice $slices {
     lassign $slice name bus first
     set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    if {$orientation eq "R0"} {
+        set x [expr {[snap_up [expr {$x - $pin_clearance}] $m5_origin $m5_step] + $pin_clearance}]
+    }
 
     place_macro -macro_name $name \
         -location [list [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}]] \
