@@ -40,5 +40,26 @@ pytest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci
-ci: pytest bench iwq_part-place iwq_part-eqcheck iwq_part-check
+# Sign-off runs take many cores each; CI has the machine to itself
+CI_CORES ?= 12
+
+.PHONY: ci ci-function ci-partition ci-early
+ci: pytest ci-function ci-partition ci-early
+
+# Testbench, design rules and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/iwq_part.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	    --out build/signoff/ci_iwq_part
+	$(SIGNOFF) run signoff/helvite_iwq.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	    --out build/signoff/ci_helvite_iwq
+
+# The partition through placement: gate, floorplan check, equivalence
+ci-partition: iwq_part-views iwq_part-gate iwq_part-check iwq_part-eqcheck
+
+# Constraints and taps of the placed partition, and of the synthesized top
+# against the placed partition's views
+ci-early: iwq_part-views top-synth
+	$(SIGNOFF) run signoff/iwq_part.toml --early build/iwq_part/views/iwq_part.def -j $(CI_CORES) \
+	    --out build/signoff/ci_iwq_part.early
+	$(SIGNOFF) run signoff/helvite_iwq.toml --early build/helvite_iwq/synth/helvite_iwq.v \
+	    -D part_views=build/iwq_part/views -j $(CI_CORES) --out build/signoff/ci_helvite_iwq.early

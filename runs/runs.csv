@@ -1,3 +1,18 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,commit
 iwq_part_place_01,iwq_part,place,193.1,0,2.1,,,3729.9,50.8,db353ba
 iwq_part_place_02,iwq_part,place,100.3,0,2.2,0,,3766.3,50.1,db353ba
+helvite_iwq_place_01,helvite_iwq,place,95.8,0,69.5,,,,,db353ba
+helvite_iwq_place_02,helvite_iwq,place,62.5,0,56.8,14,,5464.0,64.0,db353ba
+helvite_iwq_place_03,helvite_iwq,place,145.6,0,59.8,13994,,5876.7,64.3,db353ba
+helvite_iwq_place_04,helvite_iwq,place,152.4,0,56.5,37,,5766.3,64.2,db353ba
+helvite_iwq_place_05,helvite_iwq,place,140.0,0,60.9,12,,5497.7,64.1,db353ba
+helvite_iwq_place_06,helvite_iwq,place,-139.0,-1549.4,0.2,,,5356.5,64.0,276a112
+helvite_iwq_place_07,helvite_iwq,place,-63.4,-575.7,-8.1,,,5057.2,63.8,276a112
+helvite_iwq_place_08,helvite_iwq,place,-257.6,-3682.8,-8.1,,,5178.4,63.9,276a112
+helvite_iwq_place_09,helvite_iwq,place,-63.4,-575.7,-8.1,4,,5057.2,63.8,276a112
+helvite_iwq_place_10,helvite_iwq,place,-189.6,-2639.1,0.3,2,,5107.1,64.2,d24078b
+iwq_part_route_01,iwq_part,cts,93.7,0,15.0,,,4093.0,52.6,276a112
+iwq_part_route_02,iwq_part,route,123.1,0,15.0,0,0,4192.1,53.4,4077f2d
+iwq_part_route_03,iwq_part,final,144.7,0,12.2,0,0,4192.1,53.4,4077f2d
+helvite_iwq_place_11,helvite_iwq,place,-73.2,-656.1,0.2,2,,5049.0,64.2,4077f2d
+helvite_iwq_place_12,helvite_iwq,place,-11.9,-25.7,0.2,,,,64.0,f2f399f

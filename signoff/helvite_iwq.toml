@@ -9,10 +9,13 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
+[vars]
+part_views = "build/iwq_part/final"
+
 [files]
-synth = "build/helvite_iwq/synth.v"
-def   = "build/helvite_iwq/final.def"
-gds   = "build/helvite_iwq/final.gds"
+synth = "build/helvite_iwq/synth/helvite_iwq.v"
+def   = "build/helvite_iwq/final/helvite_iwq.def"
+gds   = "build/helvite_iwq/final/helvite_iwq.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -46,12 +49,13 @@ output_ns = [0.0, 0.530]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# Views of the partition's own signed-off run
+# Views of the partition's own signed-off run; CI's early run takes the
+# views of the placed partition instead (-D part_views=build/iwq_part/views)
 [[macro]]
 name   = "iwq_part"
-lef    = "build/iwq_part/views/iwq_part.lef"
-gds    = "build/iwq_part/views/iwq_part.gds"
-lib    = { slow = "build/iwq_part/views/iwq_part_slow.lib", typical = "build/iwq_part/views/iwq_part_typical.lib", fast = "build/iwq_part/views/iwq_part_fast.lib" }
+lef    = "$part_views/iwq_part.lef"
+gds    = "$part_views/iwq_part.gds"
+lib    = { slow = "$part_views/iwq_part_slow.lib", typical = "$part_views/iwq_part_typical.lib", fast = "$part_views/iwq_part_fast.lib" }
 report = "build/signoff/iwq_part/report.json"
 
 # ----------------------------------------------------------------------------
