@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_regs",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=entries"
     ]
   },
   "spec": "doc/interface.rst",

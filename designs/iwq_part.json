@@ -53,7 +53,12 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=entries",
+      "+test=review_cases",
+      "+test=snoop_storm +seed=3",
+      "+test=full_empty",
+      "+test=same_line"
     ]
   },
   "spec": "doc/interface.rst",

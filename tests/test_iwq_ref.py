@@ -139,6 +139,32 @@ def test_ahead_waits_for_the_commit():
         home.commit(5, 0x80, cycle=31)
 
 
+@pytest.mark.parametrize("offset", range(-3, 4))
+def test_snoop_at_delivery_edge(offset):
+    # Commit delivered in cycle 200; the decision edge is 200 + offset, and a
+    # decision at the delivery edge is taken before the line leaves the window.
+    port, home = Port(number=0), Home()
+    addr = 0x6_0A00 + offset
+    index = port.accept(addr, 0)
+    port.grant(index, port.entries[index].gen)
+    home.grant(0, addr)
+    assert port.check_head()
+    port.launch()
+    delivered, response = 200, 200 + offset + iwq_ref.DECISION_LEAD
+    snoop = home.snoop(addr, sent=response - 8)
+    if offset >= 1:
+        port.deliver(addr)
+        home.commit(0, addr, cycle=delivered)
+        answer = port.snoop(addr)
+    else:
+        answer = port.snoop(addr)
+        port.deliver(addr)
+        home.commit(0, addr, cycle=delivered)
+    assert not answer.hit and answer.ahead == (offset <= 0)
+    home.respond(snoop, cycle=response, hit=int(answer.hit), ahead=int(answer.ahead))
+    assert addr not in home.in_progress
+
+
 def test_home_grants_one_port_at_a_time():
     home = Home()
     home.grant(0, 0x99)
