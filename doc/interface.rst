@@ -288,8 +288,11 @@ Partners return their first credit            Sampled at edge 5 or later
 ============================================  ==========================================
 
 A core reset alone empties every queue, drops all ownership and every line not
-yet delivered, clears every credit counter and the registers of section 8, and
-returns no credit until cycle 4 after release. The root ports and the fabric
+yet delivered, clears every credit counter, every generation bit and the
+registers of section 8, and returns no credit until cycle 4 after release.
+Every fabric output, payloads included, is 0 from the fourth edge after
+``core_rst_n`` falls until the first transfer after its release. An entry's
+first request after a core reset carries generation bit 1. The root ports and the fabric
 share the core reset, so the fabric drops its state too. While ``core_rst_n``
 is low, no port accepts a transfer, and no input valid or credit has effect.
 
