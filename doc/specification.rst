@@ -30,27 +30,24 @@ hardened partition ``iwq_part`` placed eight times around a flat top. Revision
 A0 tapes out as closed, and revision B0 is the same design after a hold and slew
 ECO (section 10).
 
-The levels are listed in the table below. The cell counts are estimates until
-each level's first synthesis is recorded.
+The levels are listed in the table below, with the cell counts of their first
+synthesis (run synthesis_01). The plan's estimates were 16,000 cells for the
+top's own logic and 26,000 for the partition.
 
 ===============  ===============  ======  ==================  ===========================  =============
-Level            Module           Copies  Cells               Macros                       Signal layers
+Level            Module           Copies  Cells (synthesis)   Macros                       Signal layers
 ===============  ===============  ======  ==================  ===========================  =============
-Top              ``helvite_iwq``  1       17,000 (estimate)   8 ``iwq_part``               M1 to M7
-Partition        ``iwq_part``     8       26,000 (estimate)   10 ``fakeregfile_128x64``    M1 to M6
-Block as placed                           225,000 (estimate)  80 ``fakeregfile_128x64``
+Top              ``helvite_iwq``  1       15,541              8 ``iwq_part``               M1 to M7
+Partition        ``iwq_part``     8       20,898              10 ``fakeregfile_128x64``    M1 to M6
+Block                                     182,725             80 ``fakeregfile_128x64``
 ===============  ===============  ======  ==================  ===========================  =============
-
-The top was first estimated at 16,000 cells. The four-entry request buffers of
-section 5.3 add 896 flops and their multiplexers, about 1,000 cells. The top is
-counted at its first synthesis.
 
 The sizing parameter is the queue depth ``DEPTH``, which may lie between 96 and
-128 entries and is planned at 128. The partition is synthesized first at 128 and
-its cells are counted. ``DEPTH`` is then set within its range to come nearest
-26,000 cells. If the count still misses the estimate at either end of the range,
-the estimate in this section is corrected, and no logic is added or removed to
-reach it.
+128 entries. The partition gives 20,898 cells at 128 and 17,654 at 96, so both
+ends of the range fall short of the 26,000-cell estimate. ``DEPTH`` is 128, the
+nearest, and the partition's planned size is corrected to its measured count.
+No logic was added or removed to reach a size. The four-entry request buffers
+of section 5.3 are included in the top's count.
 
 2 Ports
 =======
@@ -383,9 +380,8 @@ the loop, the request output register counts the credit held in its input
 register at the edge at which it spends it.
 
 The top's flops are mainly the stops' input and output registers (4 x 788), the
-request buffers (8 x 4 x 56 = 1,792) and the snoop path, about 6,000 flops
-(estimate). With multiplexers, arbiters, the APB block and repeaters they make up
-the estimate of 17,000 cells in section 1.
+request buffers (8 x 4 x 56 = 1,792) and the snoop path. The first synthesis
+counted 6,276 registers and 15,541 cells (section 1).
 
 6 Floorplan
 ===========
