@@ -9,6 +9,8 @@ PYTHON  ?= python3
 
 include tools/flow.mk
 include tools/top.mk
+include tools/checks.mk
+include checks/checks.mk
 
 .DEFAULT_GOAL := all
 
