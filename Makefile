@@ -48,11 +48,11 @@ CI_CORES ?= 12
 .PHONY: ci ci-function ci-partition ci-early
 ci: pytest ci-function ci-partition ci-early
 
-# Testbench, design rules and mutants at both levels
+# Testbench, design rules, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/iwq_part.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	$(SIGNOFF) run signoff/iwq_part.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	    --out build/signoff/ci_iwq_part
-	$(SIGNOFF) run signoff/helvite_iwq.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	$(SIGNOFF) run signoff/helvite_iwq.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	    --out build/signoff/ci_helvite_iwq
 
 # The partition through placement: gate, floorplan check, equivalence
