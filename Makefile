@@ -18,10 +18,31 @@ include checks/checks.mk
 # Implementation
 # ----------------------------------------------------------------------------
 
-.PHONY: all place
-all: place
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC in
+# build/<level>/final
+.PHONY: all handoff place
+all: handoff
 
-place: iwq_part-views iwq_part-picture iwq_part-check
+handoff: iwq_part-handoff top-handoff
+
+place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from synthesis to GDS, sign-off of the partition and then the
+# top, and the project's own checks. Every step runs; the target fails if
+# any of them failed.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Verification

@@ -16,3 +16,7 @@ iwq_part_route_02,iwq_part,route,123.1,0,15.0,0,0,4192.1,53.4,4077f2d
 iwq_part_route_03,iwq_part,final,144.7,0,12.2,0,0,4192.1,53.4,4077f2d
 helvite_iwq_place_11,helvite_iwq,place,-73.2,-656.1,0.2,2,,5049.0,64.2,4077f2d
 helvite_iwq_place_12,helvite_iwq,place,-11.9,-25.7,0.2,,,,64.0,f2f399f
+helvite_iwq_route_01,helvite_iwq,cts,0.0,0,6.3,,,,,f2f399f
+helvite_iwq_route_02,helvite_iwq,grt,2.0,0,-9.3,11,,,,f2f399f
+helvite_iwq_route_03,helvite_iwq,final,41.9,0,7.6,1,0,7237.4,64.9,f2f399f
+iwq_part_hold_01,iwq_part,final,131.0,0,9.4,0,0,3886.6,51.6,e7aa127
