@@ -5,6 +5,9 @@
 include = "signoff/helvite_iwq.limits.toml"
 design  = "design.json"
 
+# About 50,000 instances and eight partitions read flat: twice each tool's time
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -57,6 +60,20 @@ lef    = "$part_views/iwq_part.lef"
 gds    = "$part_views/iwq_part.gds"
 lib    = { slow = "$part_views/iwq_part_slow.lib", typical = "$part_views/iwq_part_typical.lib", fast = "$part_views/iwq_part_fast.lib" }
 report = "build/signoff/iwq_part/report.json"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Word addresses, and at most eight writable bits in any register
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]",
+          "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]",
+          "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+          "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
+          "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "Helvite-IWQ interface, section 8: paddr[1:0] is ignored, and CTRL, the only writable register, holds bits 7:0 and reads 31:8 as 0"
 
 # ----------------------------------------------------------------------------
 # Crossings

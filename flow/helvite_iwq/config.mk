@@ -15,13 +15,22 @@ export PLATFORM        = asap7
 export VERILOG_FILES   ?= $(HELVITE_TOP_DIR)../../build/helvite_iwq/synth/helvite_iwq.v
 export SDC_FILE        ?= $(HELVITE_TOP_DIR)../../constraints/helvite_iwq.sdc
 
-# Partition abstract at the slow corner
-export ADDITIONAL_LEFS ?= $(HELVITE_TOP_DIR)../../build/iwq_part/views/iwq_part.lef
-export ADDITIONAL_LIBS ?= $(HELVITE_TOP_DIR)../../build/iwq_part/views/iwq_part_slow.lib
-
 # LVT first: it gives the flops and clock buffers
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
+
+# ----------------------------------------------------------------------------
+# Partition views and corners
+# ----------------------------------------------------------------------------
+
+# The routed partition's hand-off views; their clock arcs carry its latency
+PARTITION_VIEWS        ?= $(HELVITE_TOP_DIR)../../build/iwq_part/final
+export ADDITIONAL_LEFS  = $(PARTITION_VIEWS)/iwq_part.lef
+export ADDITIONAL_LIBS  = $(PARTITION_VIEWS)/iwq_part_slow.lib
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/iwq_part_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/iwq_part_fast.lib
 
 # DFFHQx4 has no scan twin. The platform assigns this list, so only an
 # override keeps it.
@@ -31,8 +40,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two rows of four partitions around a 95 um spine. The partitions touch the
-# die edges, so core and die are the same rectangle.
+# Two rows of four partitions around a 95 um spine, 1.08 um in from the
+# north and south edges. Core and die are the same rectangle.
 export DIE_AREA              = $(shell python3 $(HELVITE_TOP_DIR)die_area.py $(ADDITIONAL_LEFS))
 export CORE_AREA             = $(DIE_AREA)
 
@@ -59,9 +68,10 @@ export PLACE_DENSITY                    = 0.60
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 
-# Root-port pins sit over the partition pins that they feed, with no rows
-# between them for a port buffer
-export DONT_BUFFER_PORTS                = 1
+# Every port gets a buffer but those that run straight to the partition pin
+# beneath them, whose nets pins.tcl marks don't-touch: no row stands between
+# those pins. With none at all, sign-off found 5,192 ports without a buffer.
+export DONT_BUFFER_PORTS                = 0
 
 # Stop registers held at the edges, then chains 32 to 35 ordered by a first
 # placement, ahead of the timing-driven one
@@ -72,7 +82,36 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(HELVITE_TOP_DIR)scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HELVITE_TOP_DIR)../common/dont_use.tcl
 
 # ----------------------------------------------------------------------------
-# Final report
+# Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# In ps. B0 adds 5 ps of hold uncertainty; the margin carries it on every
+# path, shift paths among them, at both corners.
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+export PRE_CTS_TCL  = $(HELVITE_TOP_DIR)clock_tree_pre.tcl
+export POST_CTS_TCL = $(HELVITE_TOP_DIR)clock_tree_post.tcl
+
+# Repair waits for the hook after the tree, where the port budgets take the
+# tree's latency
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The partitions' clock arcs carry their own insertion delay, which the
+# tree builder balances against the top's registers
+export CTS_ARGS = -repair_clock_nets -max_skew 30 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing and final
+# ----------------------------------------------------------------------------
+
+# The placer keeps the platform's estimate; routing takes its own reserve
+export PRE_GLOBAL_ROUTE_TCL = $(HELVITE_TOP_DIR)global_route.tcl
+
 export PRE_FINAL_REPORT_TCL = $(HELVITE_TOP_DIR)layer_rc.tcl
+
+# The partitions' GDS holds the register files as empty cells
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/iwq_part.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*

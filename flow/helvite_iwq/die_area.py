@@ -13,6 +13,10 @@ ROW_HEIGHT   = 0.270
 COLUMN_GRID  = 0.432
 CHANNEL_MAX  = 10.0
 SPINE_HEIGHT = 95.0
+# Strip between each row of partitions and its die edge, four rows high. The
+# partitions' outer pins, rp_ready among them, are reached through it, since
+# their abstract covers M1 to M6; the macro halo leaves it without rows.
+EDGE_BAND    = 1.08
 
 
 def partition_size(lef_path):
@@ -38,6 +42,6 @@ width, height = partition_size(sys.argv[1])
 # whole site and row, so that the rows reach both edges.
 column_pitch = snap_down(width + CHANNEL_MAX, COLUMN_GRID)
 die_width    = snap_up(3 * column_pitch + width, SITE_WIDTH)
-die_height   = snap_up(2 * height + SPINE_HEIGHT, ROW_HEIGHT)
+die_height   = snap_up(2 * height + SPINE_HEIGHT + 2 * EDGE_BAND, ROW_HEIGHT)
 
 print(f"0 0 {die_width} {die_height}")

@@ -24,7 +24,10 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 # Columns on the 0.432 um grid keep the partitions' pins on the top's M3 and M5 tracks
 set column_grid  0.432
 set column_pitch [expr {floor(($die_width - $part_width) / 3.0 / $column_grid + 1e-9) * $column_grid}]
-set north_y      [expr {$die_height - $part_height}]
+
+# The rows stand 1.08 um (four rows) in from the north and south edges
+set edge_band    1.08
+set north_y      [expr {$die_height - $part_height - $edge_band}]
 
 # Ports 0 to 3 north with ingress up, 4 to 7 mirrored south with ingress down
 foreach cell $partitions {
@@ -35,12 +38,12 @@ foreach cell $partitions {
     if {$port < 4} {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
     } else {
-        place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+        place_macro -macro_name $name -location [list $x $edge_band] -orientation MX -exact
     }
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-set spine_low   $part_height
+set spine_low   [expr {$edge_band + $part_height}]
 set spine_high  $north_y
 set channel     [expr {$column_pitch - $part_width}]
 utl::info FLW 902 [format "Die %.3f x %.3f um, partition %.3f x %.3f um, channels %.3f um, spine %.3f um" \

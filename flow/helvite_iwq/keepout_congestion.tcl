@@ -35,7 +35,7 @@ set spine_high [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        if {[$box yMin] == 0} {
+        if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
             set spine_low [expr {max($spine_low, [$box yMax])}]
         } else {
             set spine_high [expr {min($spine_high, [$box yMin])}]

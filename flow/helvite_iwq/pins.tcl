@@ -43,7 +43,7 @@ foreach bterm [$block getBTerms] {
     if {$iterm eq "NULL"} {
         utl::error FLW 910 "Port $port has no partition pin $inst_name/$pin_name."
     }
-    set north [expr {[[$inst getBBox] yMax] == [$die yMax]}]
+    set north [expr {[[$inst getBBox] yMin] > [$die yMax] / 2}]
     set box   [$iterm getBBox]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set x     [micron [expr {([$box xMin] + [$box xMax]) / 2}]]

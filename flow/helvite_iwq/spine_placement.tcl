@@ -25,7 +25,7 @@ set spine_high [$die yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        if {[$box yMin] == [$die yMin]} {
+        if {[$box yMax] < [$die yMax] / 2} {
             set spine_low [expr {max($spine_low, [$box yMax])}]
         } else {
             set spine_high [expr {min($spine_high, [$box yMin])}]
