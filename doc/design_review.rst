@@ -32,7 +32,9 @@ same way, and R13 records the first.
        credited or launched line counts as ahead until it reaches the stop's
        output register, by full address. The fabric returns commit credits
        whatever snoops it holds.
-     - Testbench run ``snoop_ahead`` and the message model, not yet run
+     - Testbench run ``review_cases`` (snoops to lines credited with commit
+       credits withheld, and the delivery-edge sweep) and the message model;
+       both pass
    * - R2
      - ``srsp_ahead`` is set on a partial-tag false match with the launching
        head (line Y launched, snoop for X with the same partial tag). The
@@ -40,7 +42,8 @@ same way, and R13 records the first.
      - Blocks function
      - ``srsp_ahead`` only on a full-address match. A partial match never takes
        a credited or launched line.
-     - Testbench run ``false_match``, not yet run
+     - Testbench run ``review_cases``, false-match snoops against the credited
+       and the launching head; passes
    * - R3
      - One generation bit is reused while grants are owed. Two false matches
        on pending entry 5 leave two grants in flight. Entry 5 commits and is
@@ -49,7 +52,9 @@ same way, and R13 records the first.
      - One request in flight per entry. A snooped pending entry becomes STALE,
        its grant is discarded, and it is then replayed. An entry is not freed
        while a grant is owed.
-     - Pipeline model and testbench run ``false_match``, not yet run
+     - Pipeline model (its ``STALE_MARKING`` mutant is caught) and testbench
+       run ``review_cases``, two false matches on one pending entry at a full
+       queue; both pass
    * - R4
      - At full commit rate the replay is starved of the record macros' read
        port. An entry lost 30 places behind the head replays only when it
@@ -57,15 +62,16 @@ same way, and R13 records the first.
      - Degrades throughput
      - A waiting replay takes the read port ahead of the commit engine's next
        record read.
-     - Testbench run ``workload``, snoop-hit phase, with a run record, not yet
-       run
+     - Testbench run ``workload``: 18 snoop hits deep in the queues and 19
+       replays at 0.9995 lines a cycle (run bench_01)
    * - R5
      - Pair fairness is not measured. An arbiter that always favours port s
        reports one line a cycle for the stop while port s + 4 commits nothing.
      - Degrades a goal unseen
      - Round-robin request and commit arbitration, and the locked goal
        ``pair_port_lines_per_cycle`` of at least 0.49.
-     - Testbench run ``workload``, busy-pair phase, not yet run
+     - Testbench run ``workload``, busy-pair phase: 0.5 lines a cycle on every
+       port (run bench_01)
    * - R6
      - Block and fabric leave a core reset in different cycles. With a k-stage
        reset tree, credits that the fabric returns in cycles 3 and 4 are lost
@@ -75,14 +81,14 @@ same way, and R13 records the first.
      - Transfer outputs are gated by the asynchronously asserted reset.
        Helvite-IWQ interface, section 7.1, states the minimum reset width and
        the first cycles in which credits are counted and returned.
-     - Testbench run ``core_reset``, not yet run
+     - Testbench run ``core_reset``; passes
    * - R7
      - Registers behind a closed clock gate miss the synchronous reset. Owned
        entry 37 and its staged line survive a 20-cycle core reset and launch
        afterwards.
      - Blocks function
      - Clock gates open while their local reset is asserted.
-     - Testbench run ``core_reset``, not yet run
+     - Testbench run ``core_reset``; passes
    * - R8
      - Shift mode fails. A ``scan_en`` captured in a scan flop follows scan
        data, gated registers get no shift hold repair when the flow holds
@@ -91,37 +97,43 @@ same way, and R13 records the first.
      - Blocks sign-off
      - ``scan_en`` and ``test_mode`` are buffered nets, left free in the flow's
        constraints. Both stages of each reset synchronizer are non-scan.
-     - Scan shift simulation of each chain and shift-mode hold at the fast
-       corner, not yet run
+     - Scan shift simulation of all 36 chains passes (run checks_02). The
+       partition's shift-mode hold passes at sign-off; flat timing of the
+       top misses shift-mode hold by 6.0 ps at the fast corner (open)
    * - R9
      - An APB transfer that starts in the first ``pclk`` cycle after
        ``presetn`` rises meets a bridge still in reset, and is lost or hangs.
      - Blocks function
      - The slave holds ``pready`` low in reset and decodes a transfer from
        ``psel`` and ``penable``.
-     - Testbench run ``apb_reset``, not yet run
+     - Testbench run ``apb_reset``, a read and a write starting in the first
+       ``pclk`` cycle after ``presetn`` rises; passes
    * - R10
      - A spine of 60 to 90 um cannot hold the 1,670 west-edge pins on M4 and
        M6 two tracks apart, which need 92 um, and leaves too few tracks beside
        the keep-out.
      - Blocks the floorplan
      - Spine of 95 um, block of about 702 x 263 um.
-     - Pins per edge in the floorplan check and global-route overflow beside
-       the keep-out, not yet run
+     - Floorplan check of the top (1,670 pins on the west edge, passes) and
+       global route with no overflow, tightest gcell 102% beside the
+       keep-out (run helvite_iwq_route_04)
    * - R11
      - Buffering each partition's commits in the top (8 x 2 x 697 flops) puts
        the top at 25,000 cells or more against an estimate of 16,000.
      - Degrades the size estimate
      - Scheduled commits remove the buffers. The top is counted at its first
        synthesis.
-     - Cell count of the top's first synthesis, in a run record, not yet run
+     - First synthesis of the top: 15,541 cells (run synthesis_01)
    * - R12
      - About 800 timed macro inputs per partition exceed the B0 budget of
        about 780 changed instances if A0 leaves no margin.
      - Degrades a target
      - A0 carries B0's extra 5 ps of hold at macro pins and on shift paths,
        and keeps broadcast and spine nets under 110 ps.
-     - B0 ECO run, changed cells against 3%, not yet run
+     - A0 margins: partition hold at least 10 ps at the fast corner on
+       macro pins and scan paths (run iwq_part_route_03); the top's
+       ``scan_in[3]`` keeps only 1.4 ps (run helvite_iwq_route_04, open).
+       The B0 ECO run has not been made
    * - R13
      - The credit loop from a partition's request output register through the
        top's request buffer and back is four cycles. With two-entry buffers a
@@ -130,4 +142,5 @@ same way, and R13 records the first.
      - Degrades a locked goal
      - Request buffers of four entries (Helvite-IWQ specification, section
        5.3).
-     - Testbench run ``workload``, ``port_lines_per_cycle``, not yet run
+     - Testbench run ``workload``, ``port_lines_per_cycle`` 0.9995, 0.7995
+       with the five-cycle loop first built (run bench_01)
