@@ -9,6 +9,7 @@ import sys
 from collections import Counter, defaultdict
 
 SPINE_MIN      = 95.0
+EDGE_STRIP_MAX = 2.16
 SPINE_MAX      = 95.5
 CHANNEL_MAX    = 10.0
 KEEPOUT_SIZE   = 25.0
@@ -180,9 +181,11 @@ def main():
         master, status, x, y, orient = partitions[f"u_part_{p}"]
         north = p < 4
         want_orient = "N" if north else "FS"
-        want_y = die[3] - part_height if north else die[1]
-        report.check(orient == want_orient and abs(y - want_y) < TOLERANCE and status in ("FIXED", "FIRM"),
-                     f"u_part_{p} in the {'north' if north else 'south'} row, {orient} at y {y:.3f} (wants {want_orient} at {want_y:.3f}), {status}")
+        # Rows stand in from the outer edge by at most a narrow strip for the
+        # top's port buffers
+        strip = die[3] - (y + part_height) if north else y - die[1]
+        report.check(orient == want_orient and -TOLERANCE < strip <= EDGE_STRIP_MAX + TOLERANCE and status in ("FIXED", "FIRM"),
+                     f"u_part_{p} in the {'north' if north else 'south'} row, {orient} {strip:.3f} um in from the edge (wants {want_orient}, at most {EDGE_STRIP_MAX}), {status}")
         report.check(abs(x / 0.432 - round(x / 0.432)) * 0.432 < TOLERANCE,
                      f"u_part_{p} at x {x:.3f} on the 0.432 um column grid")
 
@@ -194,11 +197,13 @@ def main():
             channel = east - west - part_width
             report.check(0 <= channel <= CHANNEL_MAX, f"channel {channel:.3f} um at x {west + part_width:.3f}")
 
-    spine = die[3] - 2 * part_height - die[1]
+    north_y = min(partitions[f"u_part_{p}"][3] for p in range(4))
+    south_top = max(partitions[f"u_part_{p}"][3] for p in range(4, 8)) + part_height
+    spine = north_y - south_top
     report.check(SPINE_MIN <= spine <= SPINE_MAX, f"spine {spine:.3f} um high")
     report.check(die_width <= 4 * part_width + 3 * CHANNEL_MAX + 0.1,
                  f"die {die_width:.3f} x {die_height:.3f} um")
-    spine_box = (die[0], die[1] + part_height, die[2], die[3] - part_height)
+    spine_box = (die[0], south_top, die[2], north_y)
 
     # Keep-out
     center_x = die[0] + die_width / 3
