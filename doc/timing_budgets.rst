@@ -131,17 +131,18 @@ clocks, since the crossing exceptions remove hold there.
 5 Power bumps
 =============
 
-The top is fed from bumps on its M9 straps. The points assume the straps of
-the top's grid script: 1.6 um wide, a VDD and VSS pair every 21.6 um, offset
-5 um, with VDD first, so that a VDD strap runs along x = 5.8 + 21.6 k and a VSS
-strap along x = 9.0 + 21.6 k. Each rail has a bump every 43.2 um along both
-axes. The bump array is given in the table below.
+The top is fed from bumps on its M9 straps. The top's grid script places
+straps 1.6 um wide, a VSS and VDD pair every 21.6 um from an offset of 5 um,
+so that the routed block (run helvite_iwq_route_04) has a VSS strap along
+x = 5.0 + 21.6 k and a VDD strap along x = 8.2 + 21.6 k. Each rail has a bump
+on every other strap, 43.2 um apart along both axes. The bump array is given
+in the table below.
 
 ======  =================================  =================================  ======
 Rail    Columns (x, um)                    Rows (y, um)                       Bumps
 ======  =================================  =================================  ======
-VDD     5.8 + 43.2 i, i = 0 to 16          22.0 + 43.2 j, j = 0 to 5          102
-VSS     30.6 + 43.2 i, i = 0 to 15         22.0 + 43.2 j, j = 0 to 5          96
+VDD     8.2 + 43.2 i, i = 0 to 15          22.0 + 43.2 j, j = 0 to 5          96
+VSS     26.6 + 43.2 i, i = 0 to 15         22.0 + 43.2 j, j = 0 to 5          96
 ======  =================================  =================================  ======
 
 A 16 um pad feeds its strap at three points 6 um apart, which the sign-off

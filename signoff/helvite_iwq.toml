@@ -138,206 +138,200 @@ reason = "scan flops replace the plain ones and are stitched by placement; the R
 # each 16 um pad (Helvite-IWQ timing budgets, section 5)
 [power]
 sources.VDD = [
-    ["M9",   5.8,  16.0], ["M9",   5.8,  22.0], ["M9",   5.8,  28.0],
-    ["M9",  49.0,  16.0], ["M9",  49.0,  22.0], ["M9",  49.0,  28.0],
-    ["M9",  92.2,  16.0], ["M9",  92.2,  22.0], ["M9",  92.2,  28.0],
-    ["M9", 135.4,  16.0], ["M9", 135.4,  22.0], ["M9", 135.4,  28.0],
-    ["M9", 178.6,  16.0], ["M9", 178.6,  22.0], ["M9", 178.6,  28.0],
-    ["M9", 221.8,  16.0], ["M9", 221.8,  22.0], ["M9", 221.8,  28.0],
-    ["M9", 265.0,  16.0], ["M9", 265.0,  22.0], ["M9", 265.0,  28.0],
-    ["M9", 308.2,  16.0], ["M9", 308.2,  22.0], ["M9", 308.2,  28.0],
-    ["M9", 351.4,  16.0], ["M9", 351.4,  22.0], ["M9", 351.4,  28.0],
-    ["M9", 394.6,  16.0], ["M9", 394.6,  22.0], ["M9", 394.6,  28.0],
-    ["M9", 437.8,  16.0], ["M9", 437.8,  22.0], ["M9", 437.8,  28.0],
-    ["M9", 481.0,  16.0], ["M9", 481.0,  22.0], ["M9", 481.0,  28.0],
-    ["M9", 524.2,  16.0], ["M9", 524.2,  22.0], ["M9", 524.2,  28.0],
-    ["M9", 567.4,  16.0], ["M9", 567.4,  22.0], ["M9", 567.4,  28.0],
-    ["M9", 610.6,  16.0], ["M9", 610.6,  22.0], ["M9", 610.6,  28.0],
-    ["M9", 653.8,  16.0], ["M9", 653.8,  22.0], ["M9", 653.8,  28.0],
-    ["M9", 697.0,  16.0], ["M9", 697.0,  22.0], ["M9", 697.0,  28.0],
-    ["M9",   5.8,  59.2], ["M9",   5.8,  65.2], ["M9",   5.8,  71.2],
-    ["M9",  49.0,  59.2], ["M9",  49.0,  65.2], ["M9",  49.0,  71.2],
-    ["M9",  92.2,  59.2], ["M9",  92.2,  65.2], ["M9",  92.2,  71.2],
-    ["M9", 135.4,  59.2], ["M9", 135.4,  65.2], ["M9", 135.4,  71.2],
-    ["M9", 178.6,  59.2], ["M9", 178.6,  65.2], ["M9", 178.6,  71.2],
-    ["M9", 221.8,  59.2], ["M9", 221.8,  65.2], ["M9", 221.8,  71.2],
-    ["M9", 265.0,  59.2], ["M9", 265.0,  65.2], ["M9", 265.0,  71.2],
-    ["M9", 308.2,  59.2], ["M9", 308.2,  65.2], ["M9", 308.2,  71.2],
-    ["M9", 351.4,  59.2], ["M9", 351.4,  65.2], ["M9", 351.4,  71.2],
-    ["M9", 394.6,  59.2], ["M9", 394.6,  65.2], ["M9", 394.6,  71.2],
-    ["M9", 437.8,  59.2], ["M9", 437.8,  65.2], ["M9", 437.8,  71.2],
-    ["M9", 481.0,  59.2], ["M9", 481.0,  65.2], ["M9", 481.0,  71.2],
-    ["M9", 524.2,  59.2], ["M9", 524.2,  65.2], ["M9", 524.2,  71.2],
-    ["M9", 567.4,  59.2], ["M9", 567.4,  65.2], ["M9", 567.4,  71.2],
-    ["M9", 610.6,  59.2], ["M9", 610.6,  65.2], ["M9", 610.6,  71.2],
-    ["M9", 653.8,  59.2], ["M9", 653.8,  65.2], ["M9", 653.8,  71.2],
-    ["M9", 697.0,  59.2], ["M9", 697.0,  65.2], ["M9", 697.0,  71.2],
-    ["M9",   5.8, 102.4], ["M9",   5.8, 108.4], ["M9",   5.8, 114.4],
-    ["M9",  49.0, 102.4], ["M9",  49.0, 108.4], ["M9",  49.0, 114.4],
-    ["M9",  92.2, 102.4], ["M9",  92.2, 108.4], ["M9",  92.2, 114.4],
-    ["M9", 135.4, 102.4], ["M9", 135.4, 108.4], ["M9", 135.4, 114.4],
-    ["M9", 178.6, 102.4], ["M9", 178.6, 108.4], ["M9", 178.6, 114.4],
-    ["M9", 221.8, 102.4], ["M9", 221.8, 108.4], ["M9", 221.8, 114.4],
-    ["M9", 265.0, 102.4], ["M9", 265.0, 108.4], ["M9", 265.0, 114.4],
-    ["M9", 308.2, 102.4], ["M9", 308.2, 108.4], ["M9", 308.2, 114.4],
-    ["M9", 351.4, 102.4], ["M9", 351.4, 108.4], ["M9", 351.4, 114.4],
-    ["M9", 394.6, 102.4], ["M9", 394.6, 108.4], ["M9", 394.6, 114.4],
-    ["M9", 437.8, 102.4], ["M9", 437.8, 108.4], ["M9", 437.8, 114.4],
-    ["M9", 481.0, 102.4], ["M9", 481.0, 108.4], ["M9", 481.0, 114.4],
-    ["M9", 524.2, 102.4], ["M9", 524.2, 108.4], ["M9", 524.2, 114.4],
-    ["M9", 567.4, 102.4], ["M9", 567.4, 108.4], ["M9", 567.4, 114.4],
-    ["M9", 610.6, 102.4], ["M9", 610.6, 108.4], ["M9", 610.6, 114.4],
-    ["M9", 653.8, 102.4], ["M9", 653.8, 108.4], ["M9", 653.8, 114.4],
-    ["M9", 697.0, 102.4], ["M9", 697.0, 108.4], ["M9", 697.0, 114.4],
-    ["M9",   5.8, 145.6], ["M9",   5.8, 151.6], ["M9",   5.8, 157.6],
-    ["M9",  49.0, 145.6], ["M9",  49.0, 151.6], ["M9",  49.0, 157.6],
-    ["M9",  92.2, 145.6], ["M9",  92.2, 151.6], ["M9",  92.2, 157.6],
-    ["M9", 135.4, 145.6], ["M9", 135.4, 151.6], ["M9", 135.4, 157.6],
-    ["M9", 178.6, 145.6], ["M9", 178.6, 151.6], ["M9", 178.6, 157.6],
-    ["M9", 221.8, 145.6], ["M9", 221.8, 151.6], ["M9", 221.8, 157.6],
-    ["M9", 265.0, 145.6], ["M9", 265.0, 151.6], ["M9", 265.0, 157.6],
-    ["M9", 308.2, 145.6], ["M9", 308.2, 151.6], ["M9", 308.2, 157.6],
-    ["M9", 351.4, 145.6], ["M9", 351.4, 151.6], ["M9", 351.4, 157.6],
-    ["M9", 394.6, 145.6], ["M9", 394.6, 151.6], ["M9", 394.6, 157.6],
-    ["M9", 437.8, 145.6], ["M9", 437.8, 151.6], ["M9", 437.8, 157.6],
-    ["M9", 481.0, 145.6], ["M9", 481.0, 151.6], ["M9", 481.0, 157.6],
-    ["M9", 524.2, 145.6], ["M9", 524.2, 151.6], ["M9", 524.2, 157.6],
-    ["M9", 567.4, 145.6], ["M9", 567.4, 151.6], ["M9", 567.4, 157.6],
-    ["M9", 610.6, 145.6], ["M9", 610.6, 151.6], ["M9", 610.6, 157.6],
-    ["M9", 653.8, 145.6], ["M9", 653.8, 151.6], ["M9", 653.8, 157.6],
-    ["M9", 697.0, 145.6], ["M9", 697.0, 151.6], ["M9", 697.0, 157.6],
-    ["M9",   5.8, 188.8], ["M9",   5.8, 194.8], ["M9",   5.8, 200.8],
-    ["M9",  49.0, 188.8], ["M9",  49.0, 194.8], ["M9",  49.0, 200.8],
-    ["M9",  92.2, 188.8], ["M9",  92.2, 194.8], ["M9",  92.2, 200.8],
-    ["M9", 135.4, 188.8], ["M9", 135.4, 194.8], ["M9", 135.4, 200.8],
-    ["M9", 178.6, 188.8], ["M9", 178.6, 194.8], ["M9", 178.6, 200.8],
-    ["M9", 221.8, 188.8], ["M9", 221.8, 194.8], ["M9", 221.8, 200.8],
-    ["M9", 265.0, 188.8], ["M9", 265.0, 194.8], ["M9", 265.0, 200.8],
-    ["M9", 308.2, 188.8], ["M9", 308.2, 194.8], ["M9", 308.2, 200.8],
-    ["M9", 351.4, 188.8], ["M9", 351.4, 194.8], ["M9", 351.4, 200.8],
-    ["M9", 394.6, 188.8], ["M9", 394.6, 194.8], ["M9", 394.6, 200.8],
-    ["M9", 437.8, 188.8], ["M9", 437.8, 194.8], ["M9", 437.8, 200.8],
-    ["M9", 481.0, 188.8], ["M9", 481.0, 194.8], ["M9", 481.0, 200.8],
-    ["M9", 524.2, 188.8], ["M9", 524.2, 194.8], ["M9", 524.2, 200.8],
-    ["M9", 567.4, 188.8], ["M9", 567.4, 194.8], ["M9", 567.4, 200.8],
-    ["M9", 610.6, 188.8], ["M9", 610.6, 194.8], ["M9", 610.6, 200.8],
-    ["M9", 653.8, 188.8], ["M9", 653.8, 194.8], ["M9", 653.8, 200.8],
-    ["M9", 697.0, 188.8], ["M9", 697.0, 194.8], ["M9", 697.0, 200.8],
-    ["M9",   5.8, 232.0], ["M9",   5.8, 238.0], ["M9",   5.8, 244.0],
-    ["M9",  49.0, 232.0], ["M9",  49.0, 238.0], ["M9",  49.0, 244.0],
-    ["M9",  92.2, 232.0], ["M9",  92.2, 238.0], ["M9",  92.2, 244.0],
-    ["M9", 135.4, 232.0], ["M9", 135.4, 238.0], ["M9", 135.4, 244.0],
-    ["M9", 178.6, 232.0], ["M9", 178.6, 238.0], ["M9", 178.6, 244.0],
-    ["M9", 221.8, 232.0], ["M9", 221.8, 238.0], ["M9", 221.8, 244.0],
-    ["M9", 265.0, 232.0], ["M9", 265.0, 238.0], ["M9", 265.0, 244.0],
-    ["M9", 308.2, 232.0], ["M9", 308.2, 238.0], ["M9", 308.2, 244.0],
-    ["M9", 351.4, 232.0], ["M9", 351.4, 238.0], ["M9", 351.4, 244.0],
-    ["M9", 394.6, 232.0], ["M9", 394.6, 238.0], ["M9", 394.6, 244.0],
-    ["M9", 437.8, 232.0], ["M9", 437.8, 238.0], ["M9", 437.8, 244.0],
-    ["M9", 481.0, 232.0], ["M9", 481.0, 238.0], ["M9", 481.0, 244.0],
-    ["M9", 524.2, 232.0], ["M9", 524.2, 238.0], ["M9", 524.2, 244.0],
-    ["M9", 567.4, 232.0], ["M9", 567.4, 238.0], ["M9", 567.4, 244.0],
-    ["M9", 610.6, 232.0], ["M9", 610.6, 238.0], ["M9", 610.6, 244.0],
-    ["M9", 653.8, 232.0], ["M9", 653.8, 238.0], ["M9", 653.8, 244.0],
-    ["M9", 697.0, 232.0], ["M9", 697.0, 238.0], ["M9", 697.0, 244.0],
+    ["M9",   8.2,  16.0], ["M9",   8.2,  22.0], ["M9",   8.2,  28.0],
+    ["M9",  51.4,  16.0], ["M9",  51.4,  22.0], ["M9",  51.4,  28.0],
+    ["M9",  94.6,  16.0], ["M9",  94.6,  22.0], ["M9",  94.6,  28.0],
+    ["M9", 137.8,  16.0], ["M9", 137.8,  22.0], ["M9", 137.8,  28.0],
+    ["M9", 181.0,  16.0], ["M9", 181.0,  22.0], ["M9", 181.0,  28.0],
+    ["M9", 224.2,  16.0], ["M9", 224.2,  22.0], ["M9", 224.2,  28.0],
+    ["M9", 267.4,  16.0], ["M9", 267.4,  22.0], ["M9", 267.4,  28.0],
+    ["M9", 310.6,  16.0], ["M9", 310.6,  22.0], ["M9", 310.6,  28.0],
+    ["M9", 353.8,  16.0], ["M9", 353.8,  22.0], ["M9", 353.8,  28.0],
+    ["M9", 397.0,  16.0], ["M9", 397.0,  22.0], ["M9", 397.0,  28.0],
+    ["M9", 440.2,  16.0], ["M9", 440.2,  22.0], ["M9", 440.2,  28.0],
+    ["M9", 483.4,  16.0], ["M9", 483.4,  22.0], ["M9", 483.4,  28.0],
+    ["M9", 526.6,  16.0], ["M9", 526.6,  22.0], ["M9", 526.6,  28.0],
+    ["M9", 569.8,  16.0], ["M9", 569.8,  22.0], ["M9", 569.8,  28.0],
+    ["M9", 613.0,  16.0], ["M9", 613.0,  22.0], ["M9", 613.0,  28.0],
+    ["M9", 656.2,  16.0], ["M9", 656.2,  22.0], ["M9", 656.2,  28.0],
+    ["M9",   8.2,  59.2], ["M9",   8.2,  65.2], ["M9",   8.2,  71.2],
+    ["M9",  51.4,  59.2], ["M9",  51.4,  65.2], ["M9",  51.4,  71.2],
+    ["M9",  94.6,  59.2], ["M9",  94.6,  65.2], ["M9",  94.6,  71.2],
+    ["M9", 137.8,  59.2], ["M9", 137.8,  65.2], ["M9", 137.8,  71.2],
+    ["M9", 181.0,  59.2], ["M9", 181.0,  65.2], ["M9", 181.0,  71.2],
+    ["M9", 224.2,  59.2], ["M9", 224.2,  65.2], ["M9", 224.2,  71.2],
+    ["M9", 267.4,  59.2], ["M9", 267.4,  65.2], ["M9", 267.4,  71.2],
+    ["M9", 310.6,  59.2], ["M9", 310.6,  65.2], ["M9", 310.6,  71.2],
+    ["M9", 353.8,  59.2], ["M9", 353.8,  65.2], ["M9", 353.8,  71.2],
+    ["M9", 397.0,  59.2], ["M9", 397.0,  65.2], ["M9", 397.0,  71.2],
+    ["M9", 440.2,  59.2], ["M9", 440.2,  65.2], ["M9", 440.2,  71.2],
+    ["M9", 483.4,  59.2], ["M9", 483.4,  65.2], ["M9", 483.4,  71.2],
+    ["M9", 526.6,  59.2], ["M9", 526.6,  65.2], ["M9", 526.6,  71.2],
+    ["M9", 569.8,  59.2], ["M9", 569.8,  65.2], ["M9", 569.8,  71.2],
+    ["M9", 613.0,  59.2], ["M9", 613.0,  65.2], ["M9", 613.0,  71.2],
+    ["M9", 656.2,  59.2], ["M9", 656.2,  65.2], ["M9", 656.2,  71.2],
+    ["M9",   8.2, 102.4], ["M9",   8.2, 108.4], ["M9",   8.2, 114.4],
+    ["M9",  51.4, 102.4], ["M9",  51.4, 108.4], ["M9",  51.4, 114.4],
+    ["M9",  94.6, 102.4], ["M9",  94.6, 108.4], ["M9",  94.6, 114.4],
+    ["M9", 137.8, 102.4], ["M9", 137.8, 108.4], ["M9", 137.8, 114.4],
+    ["M9", 181.0, 102.4], ["M9", 181.0, 108.4], ["M9", 181.0, 114.4],
+    ["M9", 224.2, 102.4], ["M9", 224.2, 108.4], ["M9", 224.2, 114.4],
+    ["M9", 267.4, 102.4], ["M9", 267.4, 108.4], ["M9", 267.4, 114.4],
+    ["M9", 310.6, 102.4], ["M9", 310.6, 108.4], ["M9", 310.6, 114.4],
+    ["M9", 353.8, 102.4], ["M9", 353.8, 108.4], ["M9", 353.8, 114.4],
+    ["M9", 397.0, 102.4], ["M9", 397.0, 108.4], ["M9", 397.0, 114.4],
+    ["M9", 440.2, 102.4], ["M9", 440.2, 108.4], ["M9", 440.2, 114.4],
+    ["M9", 483.4, 102.4], ["M9", 483.4, 108.4], ["M9", 483.4, 114.4],
+    ["M9", 526.6, 102.4], ["M9", 526.6, 108.4], ["M9", 526.6, 114.4],
+    ["M9", 569.8, 102.4], ["M9", 569.8, 108.4], ["M9", 569.8, 114.4],
+    ["M9", 613.0, 102.4], ["M9", 613.0, 108.4], ["M9", 613.0, 114.4],
+    ["M9", 656.2, 102.4], ["M9", 656.2, 108.4], ["M9", 656.2, 114.4],
+    ["M9",   8.2, 145.6], ["M9",   8.2, 151.6], ["M9",   8.2, 157.6],
+    ["M9",  51.4, 145.6], ["M9",  51.4, 151.6], ["M9",  51.4, 157.6],
+    ["M9",  94.6, 145.6], ["M9",  94.6, 151.6], ["M9",  94.6, 157.6],
+    ["M9", 137.8, 145.6], ["M9", 137.8, 151.6], ["M9", 137.8, 157.6],
+    ["M9", 181.0, 145.6], ["M9", 181.0, 151.6], ["M9", 181.0, 157.6],
+    ["M9", 224.2, 145.6], ["M9", 224.2, 151.6], ["M9", 224.2, 157.6],
+    ["M9", 267.4, 145.6], ["M9", 267.4, 151.6], ["M9", 267.4, 157.6],
+    ["M9", 310.6, 145.6], ["M9", 310.6, 151.6], ["M9", 310.6, 157.6],
+    ["M9", 353.8, 145.6], ["M9", 353.8, 151.6], ["M9", 353.8, 157.6],
+    ["M9", 397.0, 145.6], ["M9", 397.0, 151.6], ["M9", 397.0, 157.6],
+    ["M9", 440.2, 145.6], ["M9", 440.2, 151.6], ["M9", 440.2, 157.6],
+    ["M9", 483.4, 145.6], ["M9", 483.4, 151.6], ["M9", 483.4, 157.6],
+    ["M9", 526.6, 145.6], ["M9", 526.6, 151.6], ["M9", 526.6, 157.6],
+    ["M9", 569.8, 145.6], ["M9", 569.8, 151.6], ["M9", 569.8, 157.6],
+    ["M9", 613.0, 145.6], ["M9", 613.0, 151.6], ["M9", 613.0, 157.6],
+    ["M9", 656.2, 145.6], ["M9", 656.2, 151.6], ["M9", 656.2, 157.6],
+    ["M9",   8.2, 188.8], ["M9",   8.2, 194.8], ["M9",   8.2, 200.8],
+    ["M9",  51.4, 188.8], ["M9",  51.4, 194.8], ["M9",  51.4, 200.8],
+    ["M9",  94.6, 188.8], ["M9",  94.6, 194.8], ["M9",  94.6, 200.8],
+    ["M9", 137.8, 188.8], ["M9", 137.8, 194.8], ["M9", 137.8, 200.8],
+    ["M9", 181.0, 188.8], ["M9", 181.0, 194.8], ["M9", 181.0, 200.8],
+    ["M9", 224.2, 188.8], ["M9", 224.2, 194.8], ["M9", 224.2, 200.8],
+    ["M9", 267.4, 188.8], ["M9", 267.4, 194.8], ["M9", 267.4, 200.8],
+    ["M9", 310.6, 188.8], ["M9", 310.6, 194.8], ["M9", 310.6, 200.8],
+    ["M9", 353.8, 188.8], ["M9", 353.8, 194.8], ["M9", 353.8, 200.8],
+    ["M9", 397.0, 188.8], ["M9", 397.0, 194.8], ["M9", 397.0, 200.8],
+    ["M9", 440.2, 188.8], ["M9", 440.2, 194.8], ["M9", 440.2, 200.8],
+    ["M9", 483.4, 188.8], ["M9", 483.4, 194.8], ["M9", 483.4, 200.8],
+    ["M9", 526.6, 188.8], ["M9", 526.6, 194.8], ["M9", 526.6, 200.8],
+    ["M9", 569.8, 188.8], ["M9", 569.8, 194.8], ["M9", 569.8, 200.8],
+    ["M9", 613.0, 188.8], ["M9", 613.0, 194.8], ["M9", 613.0, 200.8],
+    ["M9", 656.2, 188.8], ["M9", 656.2, 194.8], ["M9", 656.2, 200.8],
+    ["M9",   8.2, 232.0], ["M9",   8.2, 238.0], ["M9",   8.2, 244.0],
+    ["M9",  51.4, 232.0], ["M9",  51.4, 238.0], ["M9",  51.4, 244.0],
+    ["M9",  94.6, 232.0], ["M9",  94.6, 238.0], ["M9",  94.6, 244.0],
+    ["M9", 137.8, 232.0], ["M9", 137.8, 238.0], ["M9", 137.8, 244.0],
+    ["M9", 181.0, 232.0], ["M9", 181.0, 238.0], ["M9", 181.0, 244.0],
+    ["M9", 224.2, 232.0], ["M9", 224.2, 238.0], ["M9", 224.2, 244.0],
+    ["M9", 267.4, 232.0], ["M9", 267.4, 238.0], ["M9", 267.4, 244.0],
+    ["M9", 310.6, 232.0], ["M9", 310.6, 238.0], ["M9", 310.6, 244.0],
+    ["M9", 353.8, 232.0], ["M9", 353.8, 238.0], ["M9", 353.8, 244.0],
+    ["M9", 397.0, 232.0], ["M9", 397.0, 238.0], ["M9", 397.0, 244.0],
+    ["M9", 440.2, 232.0], ["M9", 440.2, 238.0], ["M9", 440.2, 244.0],
+    ["M9", 483.4, 232.0], ["M9", 483.4, 238.0], ["M9", 483.4, 244.0],
+    ["M9", 526.6, 232.0], ["M9", 526.6, 238.0], ["M9", 526.6, 244.0],
+    ["M9", 569.8, 232.0], ["M9", 569.8, 238.0], ["M9", 569.8, 244.0],
+    ["M9", 613.0, 232.0], ["M9", 613.0, 238.0], ["M9", 613.0, 244.0],
+    ["M9", 656.2, 232.0], ["M9", 656.2, 238.0], ["M9", 656.2, 244.0]
 ]
 sources.VSS = [
-    ["M9",  30.6,  16.0], ["M9",  30.6,  22.0], ["M9",  30.6,  28.0],
-    ["M9",  73.8,  16.0], ["M9",  73.8,  22.0], ["M9",  73.8,  28.0],
-    ["M9", 117.0,  16.0], ["M9", 117.0,  22.0], ["M9", 117.0,  28.0],
-    ["M9", 160.2,  16.0], ["M9", 160.2,  22.0], ["M9", 160.2,  28.0],
-    ["M9", 203.4,  16.0], ["M9", 203.4,  22.0], ["M9", 203.4,  28.0],
-    ["M9", 246.6,  16.0], ["M9", 246.6,  22.0], ["M9", 246.6,  28.0],
-    ["M9", 289.8,  16.0], ["M9", 289.8,  22.0], ["M9", 289.8,  28.0],
-    ["M9", 333.0,  16.0], ["M9", 333.0,  22.0], ["M9", 333.0,  28.0],
-    ["M9", 376.2,  16.0], ["M9", 376.2,  22.0], ["M9", 376.2,  28.0],
-    ["M9", 419.4,  16.0], ["M9", 419.4,  22.0], ["M9", 419.4,  28.0],
-    ["M9", 462.6,  16.0], ["M9", 462.6,  22.0], ["M9", 462.6,  28.0],
-    ["M9", 505.8,  16.0], ["M9", 505.8,  22.0], ["M9", 505.8,  28.0],
-    ["M9", 549.0,  16.0], ["M9", 549.0,  22.0], ["M9", 549.0,  28.0],
-    ["M9", 592.2,  16.0], ["M9", 592.2,  22.0], ["M9", 592.2,  28.0],
-    ["M9", 635.4,  16.0], ["M9", 635.4,  22.0], ["M9", 635.4,  28.0],
-    ["M9", 678.6,  16.0], ["M9", 678.6,  22.0], ["M9", 678.6,  28.0],
-    ["M9",  30.6,  59.2], ["M9",  30.6,  65.2], ["M9",  30.6,  71.2],
-    ["M9",  73.8,  59.2], ["M9",  73.8,  65.2], ["M9",  73.8,  71.2],
-    ["M9", 117.0,  59.2], ["M9", 117.0,  65.2], ["M9", 117.0,  71.2],
-    ["M9", 160.2,  59.2], ["M9", 160.2,  65.2], ["M9", 160.2,  71.2],
-    ["M9", 203.4,  59.2], ["M9", 203.4,  65.2], ["M9", 203.4,  71.2],
-    ["M9", 246.6,  59.2], ["M9", 246.6,  65.2], ["M9", 246.6,  71.2],
-    ["M9", 289.8,  59.2], ["M9", 289.8,  65.2], ["M9", 289.8,  71.2],
-    ["M9", 333.0,  59.2], ["M9", 333.0,  65.2], ["M9", 333.0,  71.2],
-    ["M9", 376.2,  59.2], ["M9", 376.2,  65.2], ["M9", 376.2,  71.2],
-    ["M9", 419.4,  59.2], ["M9", 419.4,  65.2], ["M9", 419.4,  71.2],
-    ["M9", 462.6,  59.2], ["M9", 462.6,  65.2], ["M9", 462.6,  71.2],
-    ["M9", 505.8,  59.2], ["M9", 505.8,  65.2], ["M9", 505.8,  71.2],
-    ["M9", 549.0,  59.2], ["M9", 549.0,  65.2], ["M9", 549.0,  71.2],
-    ["M9", 592.2,  59.2], ["M9", 592.2,  65.2], ["M9", 592.2,  71.2],
-    ["M9", 635.4,  59.2], ["M9", 635.4,  65.2], ["M9", 635.4,  71.2],
-    ["M9", 678.6,  59.2], ["M9", 678.6,  65.2], ["M9", 678.6,  71.2],
-    ["M9",  30.6, 102.4], ["M9",  30.6, 108.4], ["M9",  30.6, 114.4],
-    ["M9",  73.8, 102.4], ["M9",  73.8, 108.4], ["M9",  73.8, 114.4],
-    ["M9", 117.0, 102.4], ["M9", 117.0, 108.4], ["M9", 117.0, 114.4],
-    ["M9", 160.2, 102.4], ["M9", 160.2, 108.4], ["M9", 160.2, 114.4],
-    ["M9", 203.4, 102.4], ["M9", 203.4, 108.4], ["M9", 203.4, 114.4],
-    ["M9", 246.6, 102.4], ["M9", 246.6, 108.4], ["M9", 246.6, 114.4],
-    ["M9", 289.8, 102.4], ["M9", 289.8, 108.4], ["M9", 289.8, 114.4],
-    ["M9", 333.0, 102.4], ["M9", 333.0, 108.4], ["M9", 333.0, 114.4],
-    ["M9", 376.2, 102.4], ["M9", 376.2, 108.4], ["M9", 376.2, 114.4],
-    ["M9", 419.4, 102.4], ["M9", 419.4, 108.4], ["M9", 419.4, 114.4],
-    ["M9", 462.6, 102.4], ["M9", 462.6, 108.4], ["M9", 462.6, 114.4],
-    ["M9", 505.8, 102.4], ["M9", 505.8, 108.4], ["M9", 505.8, 114.4],
-    ["M9", 549.0, 102.4], ["M9", 549.0, 108.4], ["M9", 549.0, 114.4],
-    ["M9", 592.2, 102.4], ["M9", 592.2, 108.4], ["M9", 592.2, 114.4],
-    ["M9", 635.4, 102.4], ["M9", 635.4, 108.4], ["M9", 635.4, 114.4],
-    ["M9", 678.6, 102.4], ["M9", 678.6, 108.4], ["M9", 678.6, 114.4],
-    ["M9",  30.6, 145.6], ["M9",  30.6, 151.6], ["M9",  30.6, 157.6],
-    ["M9",  73.8, 145.6], ["M9",  73.8, 151.6], ["M9",  73.8, 157.6],
-    ["M9", 117.0, 145.6], ["M9", 117.0, 151.6], ["M9", 117.0, 157.6],
-    ["M9", 160.2, 145.6], ["M9", 160.2, 151.6], ["M9", 160.2, 157.6],
-    ["M9", 203.4, 145.6], ["M9", 203.4, 151.6], ["M9", 203.4, 157.6],
-    ["M9", 246.6, 145.6], ["M9", 246.6, 151.6], ["M9", 246.6, 157.6],
-    ["M9", 289.8, 145.6], ["M9", 289.8, 151.6], ["M9", 289.8, 157.6],
-    ["M9", 333.0, 145.6], ["M9", 333.0, 151.6], ["M9", 333.0, 157.6],
-    ["M9", 376.2, 145.6], ["M9", 376.2, 151.6], ["M9", 376.2, 157.6],
-    ["M9", 419.4, 145.6], ["M9", 419.4, 151.6], ["M9", 419.4, 157.6],
-    ["M9", 462.6, 145.6], ["M9", 462.6, 151.6], ["M9", 462.6, 157.6],
-    ["M9", 505.8, 145.6], ["M9", 505.8, 151.6], ["M9", 505.8, 157.6],
-    ["M9", 549.0, 145.6], ["M9", 549.0, 151.6], ["M9", 549.0, 157.6],
-    ["M9", 592.2, 145.6], ["M9", 592.2, 151.6], ["M9", 592.2, 157.6],
-    ["M9", 635.4, 145.6], ["M9", 635.4, 151.6], ["M9", 635.4, 157.6],
-    ["M9", 678.6, 145.6], ["M9", 678.6, 151.6], ["M9", 678.6, 157.6],
-    ["M9",  30.6, 188.8], ["M9",  30.6, 194.8], ["M9",  30.6, 200.8],
-    ["M9",  73.8, 188.8], ["M9",  73.8, 194.8], ["M9",  73.8, 200.8],
-    ["M9", 117.0, 188.8], ["M9", 117.0, 194.8], ["M9", 117.0, 200.8],
-    ["M9", 160.2, 188.8], ["M9", 160.2, 194.8], ["M9", 160.2, 200.8],
-    ["M9", 203.4, 188.8], ["M9", 203.4, 194.8], ["M9", 203.4, 200.8],
-    ["M9", 246.6, 188.8], ["M9", 246.6, 194.8], ["M9", 246.6, 200.8],
-    ["M9", 289.8, 188.8], ["M9", 289.8, 194.8], ["M9", 289.8, 200.8],
-    ["M9", 333.0, 188.8], ["M9", 333.0, 194.8], ["M9", 333.0, 200.8],
-    ["M9", 376.2, 188.8], ["M9", 376.2, 194.8], ["M9", 376.2, 200.8],
-    ["M9", 419.4, 188.8], ["M9", 419.4, 194.8], ["M9", 419.4, 200.8],
-    ["M9", 462.6, 188.8], ["M9", 462.6, 194.8], ["M9", 462.6, 200.8],
-    ["M9", 505.8, 188.8], ["M9", 505.8, 194.8], ["M9", 505.8, 200.8],
-    ["M9", 549.0, 188.8], ["M9", 549.0, 194.8], ["M9", 549.0, 200.8],
-    ["M9", 592.2, 188.8], ["M9", 592.2, 194.8], ["M9", 592.2, 200.8],
-    ["M9", 635.4, 188.8], ["M9", 635.4, 194.8], ["M9", 635.4, 200.8],
-    ["M9", 678.6, 188.8], ["M9", 678.6, 194.8], ["M9", 678.6, 200.8],
-    ["M9",  30.6, 232.0], ["M9",  30.6, 238.0], ["M9",  30.6, 244.0],
-    ["M9",  73.8, 232.0], ["M9",  73.8, 238.0], ["M9",  73.8, 244.0],
-    ["M9", 117.0, 232.0], ["M9", 117.0, 238.0], ["M9", 117.0, 244.0],
-    ["M9", 160.2, 232.0], ["M9", 160.2, 238.0], ["M9", 160.2, 244.0],
-    ["M9", 203.4, 232.0], ["M9", 203.4, 238.0], ["M9", 203.4, 244.0],
-    ["M9", 246.6, 232.0], ["M9", 246.6, 238.0], ["M9", 246.6, 244.0],
-    ["M9", 289.8, 232.0], ["M9", 289.8, 238.0], ["M9", 289.8, 244.0],
-    ["M9", 333.0, 232.0], ["M9", 333.0, 238.0], ["M9", 333.0, 244.0],
-    ["M9", 376.2, 232.0], ["M9", 376.2, 238.0], ["M9", 376.2, 244.0],
-    ["M9", 419.4, 232.0], ["M9", 419.4, 238.0], ["M9", 419.4, 244.0],
-    ["M9", 462.6, 232.0], ["M9", 462.6, 238.0], ["M9", 462.6, 244.0],
-    ["M9", 505.8, 232.0], ["M9", 505.8, 238.0], ["M9", 505.8, 244.0],
-    ["M9", 549.0, 232.0], ["M9", 549.0, 238.0], ["M9", 549.0, 244.0],
-    ["M9", 592.2, 232.0], ["M9", 592.2, 238.0], ["M9", 592.2, 244.0],
-    ["M9", 635.4, 232.0], ["M9", 635.4, 238.0], ["M9", 635.4, 244.0],
-    ["M9", 678.6, 232.0], ["M9", 678.6, 238.0], ["M9", 678.6, 244.0],
+    ["M9",  26.6,  16.0], ["M9",  26.6,  22.0], ["M9",  26.6,  28.0],
+    ["M9",  69.8,  16.0], ["M9",  69.8,  22.0], ["M9",  69.8,  28.0],
+    ["M9", 113.0,  16.0], ["M9", 113.0,  22.0], ["M9", 113.0,  28.0],
+    ["M9", 156.2,  16.0], ["M9", 156.2,  22.0], ["M9", 156.2,  28.0],
+    ["M9", 199.4,  16.0], ["M9", 199.4,  22.0], ["M9", 199.4,  28.0],
+    ["M9", 242.6,  16.0], ["M9", 242.6,  22.0], ["M9", 242.6,  28.0],
+    ["M9", 285.8,  16.0], ["M9", 285.8,  22.0], ["M9", 285.8,  28.0],
+    ["M9", 329.0,  16.0], ["M9", 329.0,  22.0], ["M9", 329.0,  28.0],
+    ["M9", 372.2,  16.0], ["M9", 372.2,  22.0], ["M9", 372.2,  28.0],
+    ["M9", 415.4,  16.0], ["M9", 415.4,  22.0], ["M9", 415.4,  28.0],
+    ["M9", 458.6,  16.0], ["M9", 458.6,  22.0], ["M9", 458.6,  28.0],
+    ["M9", 501.8,  16.0], ["M9", 501.8,  22.0], ["M9", 501.8,  28.0],
+    ["M9", 545.0,  16.0], ["M9", 545.0,  22.0], ["M9", 545.0,  28.0],
+    ["M9", 588.2,  16.0], ["M9", 588.2,  22.0], ["M9", 588.2,  28.0],
+    ["M9", 631.4,  16.0], ["M9", 631.4,  22.0], ["M9", 631.4,  28.0],
+    ["M9", 674.6,  16.0], ["M9", 674.6,  22.0], ["M9", 674.6,  28.0],
+    ["M9",  26.6,  59.2], ["M9",  26.6,  65.2], ["M9",  26.6,  71.2],
+    ["M9",  69.8,  59.2], ["M9",  69.8,  65.2], ["M9",  69.8,  71.2],
+    ["M9", 113.0,  59.2], ["M9", 113.0,  65.2], ["M9", 113.0,  71.2],
+    ["M9", 156.2,  59.2], ["M9", 156.2,  65.2], ["M9", 156.2,  71.2],
+    ["M9", 199.4,  59.2], ["M9", 199.4,  65.2], ["M9", 199.4,  71.2],
+    ["M9", 242.6,  59.2], ["M9", 242.6,  65.2], ["M9", 242.6,  71.2],
+    ["M9", 285.8,  59.2], ["M9", 285.8,  65.2], ["M9", 285.8,  71.2],
+    ["M9", 329.0,  59.2], ["M9", 329.0,  65.2], ["M9", 329.0,  71.2],
+    ["M9", 372.2,  59.2], ["M9", 372.2,  65.2], ["M9", 372.2,  71.2],
+    ["M9", 415.4,  59.2], ["M9", 415.4,  65.2], ["M9", 415.4,  71.2],
+    ["M9", 458.6,  59.2], ["M9", 458.6,  65.2], ["M9", 458.6,  71.2],
+    ["M9", 501.8,  59.2], ["M9", 501.8,  65.2], ["M9", 501.8,  71.2],
+    ["M9", 545.0,  59.2], ["M9", 545.0,  65.2], ["M9", 545.0,  71.2],
+    ["M9", 588.2,  59.2], ["M9", 588.2,  65.2], ["M9", 588.2,  71.2],
+    ["M9", 631.4,  59.2], ["M9", 631.4,  65.2], ["M9", 631.4,  71.2],
+    ["M9", 674.6,  59.2], ["M9", 674.6,  65.2], ["M9", 674.6,  71.2],
+    ["M9",  26.6, 102.4], ["M9",  26.6, 108.4], ["M9",  26.6, 114.4],
+    ["M9",  69.8, 102.4], ["M9",  69.8, 108.4], ["M9",  69.8, 114.4],
+    ["M9", 113.0, 102.4], ["M9", 113.0, 108.4], ["M9", 113.0, 114.4],
+    ["M9", 156.2, 102.4], ["M9", 156.2, 108.4], ["M9", 156.2, 114.4],
+    ["M9", 199.4, 102.4], ["M9", 199.4, 108.4], ["M9", 199.4, 114.4],
+    ["M9", 242.6, 102.4], ["M9", 242.6, 108.4], ["M9", 242.6, 114.4],
+    ["M9", 285.8, 102.4], ["M9", 285.8, 108.4], ["M9", 285.8, 114.4],
+    ["M9", 329.0, 102.4], ["M9", 329.0, 108.4], ["M9", 329.0, 114.4],
+    ["M9", 372.2, 102.4], ["M9", 372.2, 108.4], ["M9", 372.2, 114.4],
+    ["M9", 415.4, 102.4], ["M9", 415.4, 108.4], ["M9", 415.4, 114.4],
+    ["M9", 458.6, 102.4], ["M9", 458.6, 108.4], ["M9", 458.6, 114.4],
+    ["M9", 501.8, 102.4], ["M9", 501.8, 108.4], ["M9", 501.8, 114.4],
+    ["M9", 545.0, 102.4], ["M9", 545.0, 108.4], ["M9", 545.0, 114.4],
+    ["M9", 588.2, 102.4], ["M9", 588.2, 108.4], ["M9", 588.2, 114.4],
+    ["M9", 631.4, 102.4], ["M9", 631.4, 108.4], ["M9", 631.4, 114.4],
+    ["M9", 674.6, 102.4], ["M9", 674.6, 108.4], ["M9", 674.6, 114.4],
+    ["M9",  26.6, 145.6], ["M9",  26.6, 151.6], ["M9",  26.6, 157.6],
+    ["M9",  69.8, 145.6], ["M9",  69.8, 151.6], ["M9",  69.8, 157.6],
+    ["M9", 113.0, 145.6], ["M9", 113.0, 151.6], ["M9", 113.0, 157.6],
+    ["M9", 156.2, 145.6], ["M9", 156.2, 151.6], ["M9", 156.2, 157.6],
+    ["M9", 199.4, 145.6], ["M9", 199.4, 151.6], ["M9", 199.4, 157.6],
+    ["M9", 242.6, 145.6], ["M9", 242.6, 151.6], ["M9", 242.6, 157.6],
+    ["M9", 285.8, 145.6], ["M9", 285.8, 151.6], ["M9", 285.8, 157.6],
+    ["M9", 329.0, 145.6], ["M9", 329.0, 151.6], ["M9", 329.0, 157.6],
+    ["M9", 372.2, 145.6], ["M9", 372.2, 151.6], ["M9", 372.2, 157.6],
+    ["M9", 415.4, 145.6], ["M9", 415.4, 151.6], ["M9", 415.4, 157.6],
+    ["M9", 458.6, 145.6], ["M9", 458.6, 151.6], ["M9", 458.6, 157.6],
+    ["M9", 501.8, 145.6], ["M9", 501.8, 151.6], ["M9", 501.8, 157.6],
+    ["M9", 545.0, 145.6], ["M9", 545.0, 151.6], ["M9", 545.0, 157.6],
+    ["M9", 588.2, 145.6], ["M9", 588.2, 151.6], ["M9", 588.2, 157.6],
+    ["M9", 631.4, 145.6], ["M9", 631.4, 151.6], ["M9", 631.4, 157.6],
+    ["M9", 674.6, 145.6], ["M9", 674.6, 151.6], ["M9", 674.6, 157.6],
+    ["M9",  26.6, 188.8], ["M9",  26.6, 194.8], ["M9",  26.6, 200.8],
+    ["M9",  69.8, 188.8], ["M9",  69.8, 194.8], ["M9",  69.8, 200.8],
+    ["M9", 113.0, 188.8], ["M9", 113.0, 194.8], ["M9", 113.0, 200.8],
+    ["M9", 156.2, 188.8], ["M9", 156.2, 194.8], ["M9", 156.2, 200.8],
+    ["M9", 199.4, 188.8], ["M9", 199.4, 194.8], ["M9", 199.4, 200.8],
+    ["M9", 242.6, 188.8], ["M9", 242.6, 194.8], ["M9", 242.6, 200.8],
+    ["M9", 285.8, 188.8], ["M9", 285.8, 194.8], ["M9", 285.8, 200.8],
+    ["M9", 329.0, 188.8], ["M9", 329.0, 194.8], ["M9", 329.0, 200.8],
+    ["M9", 372.2, 188.8], ["M9", 372.2, 194.8], ["M9", 372.2, 200.8],
+    ["M9", 415.4, 188.8], ["M9", 415.4, 194.8], ["M9", 415.4, 200.8],
+    ["M9", 458.6, 188.8], ["M9", 458.6, 194.8], ["M9", 458.6, 200.8],
+    ["M9", 501.8, 188.8], ["M9", 501.8, 194.8], ["M9", 501.8, 200.8],
+    ["M9", 545.0, 188.8], ["M9", 545.0, 194.8], ["M9", 545.0, 200.8],
+    ["M9", 588.2, 188.8], ["M9", 588.2, 194.8], ["M9", 588.2, 200.8],
+    ["M9", 631.4, 188.8], ["M9", 631.4, 194.8], ["M9", 631.4, 200.8],
+    ["M9", 674.6, 188.8], ["M9", 674.6, 194.8], ["M9", 674.6, 200.8],
+    ["M9",  26.6, 232.0], ["M9",  26.6, 238.0], ["M9",  26.6, 244.0],
+    ["M9",  69.8, 232.0], ["M9",  69.8, 238.0], ["M9",  69.8, 244.0],
+    ["M9", 113.0, 232.0], ["M9", 113.0, 238.0], ["M9", 113.0, 244.0],
+    ["M9", 156.2, 232.0], ["M9", 156.2, 238.0], ["M9", 156.2, 244.0],
+    ["M9", 199.4, 232.0], ["M9", 199.4, 238.0], ["M9", 199.4, 244.0],
+    ["M9", 242.6, 232.0], ["M9", 242.6, 238.0], ["M9", 242.6, 244.0],
+    ["M9", 285.8, 232.0], ["M9", 285.8, 238.0], ["M9", 285.8, 244.0],
+    ["M9", 329.0, 232.0], ["M9", 329.0, 238.0], ["M9", 329.0, 244.0],
+    ["M9", 372.2, 232.0], ["M9", 372.2, 238.0], ["M9", 372.2, 244.0],
+    ["M9", 415.4, 232.0], ["M9", 415.4, 238.0], ["M9", 415.4, 244.0],
+    ["M9", 458.6, 232.0], ["M9", 458.6, 238.0], ["M9", 458.6, 244.0],
+    ["M9", 501.8, 232.0], ["M9", 501.8, 238.0], ["M9", 501.8, 244.0],
+    ["M9", 545.0, 232.0], ["M9", 545.0, 238.0], ["M9", 545.0, 244.0],
+    ["M9", 588.2, 232.0], ["M9", 588.2, 238.0], ["M9", 588.2, 244.0],
+    ["M9", 631.4, 232.0], ["M9", 631.4, 238.0], ["M9", 631.4, 244.0],
+    ["M9", 674.6, 232.0], ["M9", 674.6, 238.0], ["M9", 674.6, 244.0]
 ]
 
 # ----------------------------------------------------------------------------
