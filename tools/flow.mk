@@ -206,13 +206,13 @@ $(call stage,$(1),eqcheck,3_6_place_repair_timing,$(2) $(ROOT)/tools/proof.sh $(
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-picture $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-picture $(1)-equivalence
 $(1)-synth:     $(BUILD)/$(1)/stamps/synth.out
 $(1)-floorplan: $(BUILD)/$(1)/stamps/2_4_floorplan_pdn.out
 $(1)-place:     $(BUILD)/$(1)/stamps/3_6_place_repair_timing.out
 $(1)-views:     $(BUILD)/$(1)/stamps/views.out
 $(1)-picture:   $(BUILD)/$(1)/stamps/picture.out
-$(1)-eqcheck:   $(BUILD)/$(1)/stamps/eqcheck.out
+$(1)-equivalence:   $(BUILD)/$(1)/stamps/eqcheck.out
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-handoff
 $(1)-cts:       $(BUILD)/$(1)/stamps/4_1_cts.out
