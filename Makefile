@@ -77,7 +77,7 @@ ci-function:
 	    --out build/signoff/ci_helvite_iwq
 
 # The partition through placement: gate, floorplan check, equivalence
-ci-partition: iwq_part-views iwq_part-gate iwq_part-check iwq_part-eqcheck
+ci-partition: iwq_part-views iwq_part-gate iwq_part-check iwq_part-equivalence
 
 # Constraints and taps of the placed partition, and of the synthesized top
 # against the placed partition's views

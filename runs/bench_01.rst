@@ -12,7 +12,7 @@ Testbench, run 01
 The self-checking testbench was built in Verilator (``--binary --timing``)
 on the RTL and run with each of its ten plusargs, as sign-off's bench check
 does. Every run ends with BENCH PASS. The figures below were printed by the
-build of ``build/lead`` on the RTL and bench of the commit that adds this
+local build on the RTL and bench of the commit that adds this
 record; sign-off's own bench check on both configurations gave the same
 FIGURE lines.
 
