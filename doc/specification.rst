@@ -740,18 +740,19 @@ The outlines that give 52% partition utilization from the measured areas are
 listed in the table below. The measured area is that of routing run
 iwq_part_route_03 (standard cells, taps and macros, 7,007 um2, 53.4% of a
 162.0 x 81.0 um core). The partition's die adds 2.16 um round the core, and the
-block keeps its 9.936 um channels and 95.04 um spine.
+block keeps its 9.936 um channels, its 95.04 um spine and the 1.08 um strips
+between the partitions' outer edges and the die edges.
 
 ==========================  ====================  ==============
 Outline                     Width x height (um)   Area (um2)
 ==========================  ====================  ==============
 Partition core at 52%       164.2 x 82.1          13,475
 Partition die               168.5 x 86.4          14,558
-Block die                   703.8 x 267.8         188,497
+Block die                   703.8 x 270.0         190,017
 ==========================  ====================  ==============
 
 The layout of this revision still uses the 162.0 x 81.0 um core (die 166.32 x
-85.32 um) and a 695.088 x 265.680 um block (184,672 um2), at 53.4%.
+85.32 um) and a 695.088 x 267.840 um block (186,172 um2), at 53.4%.
 
 11.6 Continuous integration
 ---------------------------
