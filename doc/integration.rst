@@ -87,7 +87,8 @@ block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
 =======
 
 The block has one supply, VDD and VSS. It is fed from a bump array on M9, whose
-points are listed in the top's sign-off configuration. The top's mesh is on M8
+points are listed in the top's sign-off configuration, one every 43.2 um on
+every other M9 strap of each rail (Helvite-IWQ timing budgets, section 5). The top's mesh is on M8
 and M9 and reaches each partition's M6 supply pins through M7.
 
 The static IR-drop limit is 3% a rail inside the block, measured from the bump
@@ -100,8 +101,10 @@ not yet measured.
 =============================
 
 A keep-out of 25 x 25 um is reserved for the I/O die's process and thermal
-monitor. It is centered at (234, 131.5) um from the block's south-west corner,
-one third of the width in from the west edge and in the middle of the spine. The
+monitor. In the routed block (run helvite_iwq_route_04) it spans 219.196 to
+244.196 um in x and 121.420 to 146.420 um in y from the block's south-west
+corner, one third of the width in from the west edge and in the middle of the
+spine. The
 block places no cell there and no wire on M1 to M7. Only the M8 and M9 power
 grid crosses it.
 
@@ -111,8 +114,9 @@ block's power mesh.
 6 Rebuilding
 ============
 
-The repository builds from its own checkout and the installed tools. The make
-targets below are to be confirmed when the build scripts are in place.
+The repository builds from its own checkout and the installed tools, with the
+make targets below. ``make signoff`` has not yet been run whole from a clean
+checkout, and the B0 ECO is not yet part of it.
 
 ==================  ======================================================================
 Target              Result
@@ -126,8 +130,11 @@ Target              Result
 7 Status
 ========
 
-No run of the flow is recorded yet. Everything after placement (clock tree,
-routing, the B0 ECO, sign-off at each level and the hand-off views) is not yet
-done, and no placement run is recorded either. The sizes and positions in these
-notes are the specification's estimates. Each measured figure that replaces one
-is marked with the run that made it.
+Both levels are routed, and ``make`` writes their hand-off views into
+``build/iwq_part/final`` and ``build/helvite_iwq/final``: the DEF, database,
+GDS, final netlist, SPEF and SDC, and for the partition its LEF abstract and
+slow, typical and fast Liberty views. The partition passes its whole sign-off
+run (run iwq_part_signoff_01, run 02). The top's sign-off is incomplete and
+the B0 ECO has not started, so neither revision is signed off; the open items
+stand in the sign-off pending list with their figures. The block die of this
+revision is 695.088 x 267.840 um.
