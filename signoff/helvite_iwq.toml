@@ -13,12 +13,14 @@ patience = 2
 # ----------------------------------------------------------------------------
 
 [vars]
-part_views = "build/iwq_part/final"
+top_build    = "build/helvite_iwq"
+part_views   = "build/iwq_part/final"
+part_signoff = "build/signoff/iwq_part/report.json"
 
 [files]
-synth = "build/helvite_iwq/synth/helvite_iwq.v"
-def   = "build/helvite_iwq/final/helvite_iwq.def"
-gds   = "build/helvite_iwq/final/helvite_iwq.gds"
+synth = "$top_build/synth/helvite_iwq.v"
+def   = "$top_build/final/helvite_iwq.def"
+gds   = "$top_build/final/helvite_iwq.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -59,7 +61,7 @@ name   = "iwq_part"
 lef    = "$part_views/iwq_part.lef"
 gds    = "$part_views/iwq_part.gds"
 lib    = { slow = "$part_views/iwq_part_slow.lib", typical = "$part_views/iwq_part_typical.lib", fast = "$part_views/iwq_part_fast.lib" }
-report = "build/signoff/iwq_part/report.json"
+report = "$part_signoff"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -9,10 +9,13 @@ design  = "designs/iwq_part.json"
 # Files
 # ----------------------------------------------------------------------------
 
+[vars]
+part_build = "build/iwq_part"
+
 [files]
-synth = "build/iwq_part/synth/iwq_part.v"
-def   = "build/iwq_part/final/iwq_part.def"
-gds   = "build/iwq_part/final/iwq_part.gds"
+synth = "$part_build/synth/iwq_part.v"
+def   = "$part_build/final/iwq_part.def"
+gds   = "$part_build/final/iwq_part.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
