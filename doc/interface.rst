@@ -146,7 +146,11 @@ each receiver returns its buffer depth as one credit pulse a cycle.
 
 The block returns ``GNT_CREDITS`` grant credits and ``SNP_CREDITS`` snoop
 credits to each stop after reset, then one credit for each grant and snoop it
-has taken in. The fabric must return the depth of its request, commit and
+has taken in. Grant credits answer grants in order. The (``GNT_CREDITS`` + n)-th
+pulse on ``fab{s}_gnt_credit`` answers the n-th grant on stop s, and is on the
+pins no earlier than the cycle after that grant was on the pins. A snoop on
+the pins in the cycle of that pulse or later reaches the entry after the grant
+has been applied. The fabric must return the depth of its request, commit and
 snoop response buffers, at most ``OUT_CREDITS_MAX`` each. The fabric must
 return commit credits whatever snoops it holds, because a snoop can wait for a
 commit (section 5.5).
@@ -189,12 +193,13 @@ snoop is chosen.
 
 At its decision edge (section 6), each port compares the snoop with its queue:
 
-- Every entry whose partial tag (``hdr[11:0]``) equals the snoop's
-  ``addr[11:0]``, and that is waiting for a grant or owns its line, gives up
-  ownership. An entry waiting for a grant is marked stale: its grant is
-  discarded when it arrives, and the line is requested again. An owned entry is
-  requested again at once. ``srsp_hit[p]`` is 1 when any entry gave up
-  ownership.
+- Every entry that owns its line and whose partial tag (``hdr[11:0]``)
+  equals the snoop's ``addr[11:0]`` gives up ownership and is requested again.
+  ``srsp_hit[p]`` is 1 when any entry gave up ownership.
+- An entry waiting for a grant owns nothing and is not changed by a snoop. Its
+  grant gives it ownership when it arrives. A grant and a matching snoop that
+  reach an entry at the same edge leave it without ownership, and count as a
+  hit.
 - Lines in the launch window are not taken by a partial-tag match. A line in
   the window whose full address equals the snoop's sets ``srsp_ahead[p]``.
 
@@ -222,14 +227,22 @@ follow these rules, and the testbench holds the block to them.
 
 - A port owns line X from the cycle in which the home's grant for X appears on
   ``fab{s}_gnt_*``. The home grants X to one port at a time.
+- A commit does not end ownership. The port remains the owner of X at the home
+  until a snoop of X completes, so a second queued write of X from the port
+  commits on its own grant.
 - The home takes X from a port only by a snoop. It does not grant X again
   until that snoop has completed.
+- After a grant of X, the home sends no snoop of X until the grant credit that
+  answers that grant (section 5.1) has arrived.
 - For a snoop of X on pins in cycle S with its response in cycle R (R = S + 8
   without contention), the port's decision is at edge R - 4. A commit of X
   delivered before cycle R - 4 was ordered before the snoop.
 - If ``srsp_ahead[p]`` is 1, the next commit of X from port p delivered in
   cycle R - 4 or later was ordered before the snoop, and the snoop completes
-  when it is delivered. If it is 0, the snoop completes with the response.
+  when it is delivered, which may be before the response arrives. The launch
+  window holds one line of X at most, so exactly one commit answers the
+  snoop, and a commit of X delivered before cycle R - 4 never does. If
+  ``srsp_ahead[p]`` is 0, the snoop completes with the response.
 - A commit of X from a port that does not own X, other than those above, is a
   stale write. The block never sends one.
 

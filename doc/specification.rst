@@ -187,22 +187,21 @@ State       Meaning
 FREE        Not allocated
 PEND        Request queued or sent, grant owed, ownership held on grant
 OWNED       Ownership held, may enter the launch window when at the head
-STALE       Ownership given up by a snoop while a grant is owed
 LOST        Ownership given up, no grant owed, waiting for a replay
 WINDOW      In the launch window, taken by no partial-tag match
 ==========  ====================================================================
 
 The transitions are listed in the table below. Where two apply at one edge they
 are taken in the order of the table, so a grant and a snoop at one edge leave an
-entry LOST.
+entry LOST. A snoop leaves a PEND entry unchanged, because the entry owns
+nothing yet and the home snoops its line only after the grant has been applied
+(Helvite-IWQ interface, section 5.5).
 
 ==========================================  ==========  ==========  ================================
 Event at the edge                           From        To          Note
 ==========================================  ==========  ==========  ================================
 Allocation at the tail                      FREE        PEND        Generation toggles
 Grant with matching generation              PEND        OWNED
-Grant with matching generation              STALE       LOST        Grant discarded
-Snoop partial-tag match                     PEND        STALE       ``srsp_hit``
 Snoop partial-tag match                     OWNED       LOST        ``srsp_hit``
 Replay chosen                               LOST        PEND        Generation toggles
 Record checked at the head, not taken       OWNED       WINDOW      ``cmt_avail``
@@ -236,8 +235,9 @@ applied at the next edge.
 
 The snoop input registers capture ``snp_valid`` and ``snp_addr``. In the next
 cycle the address fans out to all entries. Each entry compares its partial tag
-with ``snp_addr[11:0]``, and a match on a PEND or OWNED entry sets its bit of the
-take vector, which forms the entries' next states at the decision edge. The same
+with ``snp_addr[11:0]``, and a match on an OWNED entry, or on a PEND entry
+whose grant is applied at this edge, sets its bit of the take vector, which
+forms the entries' next states at the decision edge. The same
 cycle compares the full address with the launch window for ``srsp_ahead``, and
 gives the commit engine the take bit of the entry whose record it is checking,
 so that the snoop wins the race against the head. The decision register holds
@@ -275,16 +275,24 @@ cycle after it leaves the partition.
 4.8 Rules from the protocol models
 ----------------------------------
 
-The protocol models (Helvite-IWQ protocol models, section 7) settled the rules
+The protocol models (Helvite-IWQ protocol models, section 7) and the second
+review of the plan (Helvite-IWQ design review, R14 to R17) settled the rules
 below, which the RTL follows.
 
 - A snoop decided at the edge at which a line reaches the stop's output
   register still sees the line in the window and answers ahead.
 - A grant reaches its entry no later than a snoop that is on the pins in the
   same or a later cycle, so the top never holds a grant back.
-- An entry whose new request is still in the FIFO is marked STALE by a
-  matching snoop. The request is sent unchanged, its grant is discarded, and
-  the entry is replayed.
+- A snoop takes only ownership that is held. An entry waiting for its grant,
+  whether its request is still in the FIFO or already sent, keeps the request,
+  and the grant gives it ownership. Marking such entries stale, as first
+  planned, let two ports that write one line cancel each other's grants
+  forever.
+- The home sends no snoop of a line while a grant of that line has not been
+  answered by its grant credit, so a grant is applied before any snoop that
+  is sent after it.
+- A commit does not end ownership. A second queued write of the line from the
+  same port commits on its own grant unless a snoop has taken the line since.
 - The commit engine and the replay search decide from the entry states of the
   cycle before the edge. A read whose entry is taken fails at its check.
 - Window room counts every line in the window, launched or not, and every
