@@ -13,11 +13,14 @@ CFLAGS      := -O2 -mcx16
 
 MODELS := iwq_messages iwq_pipeline
 
-MESSAGES_SWITCHES := STALE_MARKING WINDOW_UNIQUE CREDITS_FREE
-PIPELINE_SWITCHES := STALE_MARKING WINDOW_UNIQUE SNOOP_WINS SEES_LEAVING
+MESSAGES_SWITCHES := PEND_KEPT GRANT_HOLDS_SNOOP COMMIT_KEEPS_OWNER WINDOW_UNIQUE CREDITS_FREE
+PIPELINE_SWITCHES := PEND_KEPT COMMIT_KEEPS_OWNER WINDOW_UNIQUE SNOOP_WINS SEES_LEAVING
 MUTANTS := $(MESSAGES_SWITCHES:%=iwq_messages.%) $(PIPELINE_SWITCHES:%=iwq_pipeline.%)
 
-.PHONY: model mutants clean $(MODELS:%=run.%) $(MUTANTS:%=mutant.%)
+# Larger sizes, model.CONSTANT.value
+LARGE := iwq_messages.WRITES.3 iwq_pipeline.DEPTH.3
+
+.PHONY: model mutants large old-rule clean $(MODELS:%=run.%) $(MUTANTS:%=mutant.%) $(LARGE:%=large.%)
 
 model: $(MODELS:%=run.%)
 
@@ -51,6 +54,30 @@ $(MUTANTS:%=mutant.%): mutant.%: | $(BUILD)
 	grep -q "error(s) found" $(BUILD)/mutant.$*.log
 	@grep -m1 -E "failed|violated|stale write|second request|no entry expects|deadlock" \
 	    $(BUILD)/mutant.$*.log | sed 's/^[[:space:]]*/mutant $* caught: /'
+
+# Models at a larger size, checked as the models as written
+large: $(LARGE:%=large.%)
+
+$(LARGE:%=large.%): large.%: | $(BUILD)
+	sed -E 's/^(  $(word 2,$(subst ., ,$*)) +: )[0-9]+;/\1$(word 3,$(subst ., ,$*));/' \
+	    $(CURDIR)/$(word 1,$(subst ., ,$*)).m > $(BUILD)/large.$*.m
+	grep -q -E "^  $(word 2,$(subst ., ,$*)) +: $(word 3,$(subst ., ,$*));" $(BUILD)/large.$*.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/large.$*.c $(BUILD)/large.$*.m
+	$(CC) $(CFLAGS) -o $(BUILD)/large.$* $(BUILD)/large.$*.c -lpthread
+	cd $(BUILD) && /usr/bin/time -f "large.$* %e s" ./large.$* > large.$*.log 2>&1 || { tail -n 80 large.$*.log; exit 1; }
+	grep -q "No error found" $(BUILD)/large.$*.log
+	grep -A2 "State Space Explored" $(BUILD)/large.$*.log | tail -n 1
+
+# Message model under the former STALE rule. Either verdict is a result,
+# so the run fails only when the checker gives none.
+old-rule: | $(BUILD)
+	sed 's/^\(  STALE_MARKING *: \)false;/\1true;/' $(CURDIR)/iwq_messages.m > $(BUILD)/old_rule.m
+	grep -q "^  STALE_MARKING *: true;" $(BUILD)/old_rule.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/old_rule.c $(BUILD)/old_rule.m
+	$(CC) $(CFLAGS) -o $(BUILD)/old_rule $(BUILD)/old_rule.c -lpthread
+	cd $(BUILD) && /usr/bin/time -f "old_rule %e s" ./old_rule > old_rule.log 2>&1 || true
+	grep -E "No error found|error\(s\) found" $(BUILD)/old_rule.log
+	grep -A2 "State Space Explored" $(BUILD)/old_rule.log | tail -n 1
 
 clean:
 	rm -rf $(BUILD)

@@ -3,21 +3,27 @@
 -- ============================================================================
 
 const
-  PORTS         : 2;
-  LINES         : 2;
-  DEPTH         : 2;
-  WINDOW_LINES  : 2;
-  WRITES        : 2;
-  CMT_CREDITS   : 1;
+  PORTS              : 2;
+  LINES              : 2;
+  DEPTH              : 2;
+  WINDOW_LINES       : 2;
+  WRITES             : 2;
+  CMT_CREDITS        : 1;
 
   -- both lines share one partial tag
-  PTAG_COLLIDE  : true;
+  PTAG_COLLIDE       : true;
 
   -- Rule switches are true in the specified protocol. The mutant run sets
   -- one false and expects the checker to fail.
-  STALE_MARKING : true;
-  WINDOW_UNIQUE : true;
-  CREDITS_FREE  : true;
+  PEND_KEPT          : true;
+  GRANT_HOLDS_SNOOP  : true;
+  COMMIT_KEEPS_OWNER : true;
+  WINDOW_UNIQUE      : true;
+  CREDITS_FREE       : true;
+
+  -- Former rule, in which a snoop marks a pending entry STALE and its grant
+  -- is discarded. Only the old-rule run sets it.
+  STALE_MARKING      : false;
 
 type
   port_t   : scalarset(PORTS);
@@ -56,9 +62,8 @@ type
   end;
 
   grant_t : record
-    valid    : boolean;
-    gen      : boolean;
-    ahead_of : array [line_t] of boolean;
+    valid : boolean;
+    gen   : boolean;
   end;
 
   snoop_t : record
@@ -132,6 +137,13 @@ begin
   return exists p : port_t do snoops[x].allow[p] end;
 end;
 
+function grant_in_flight(x : line_t) : boolean;
+begin
+  return exists p : port_t do exists i : index_t do
+    grants[p][i].valid & ports[p].entry[i].line = x
+  end end;
+end;
+
 procedure complete_snoop(x : line_t);
 begin
   snoops[x].phase := IDLE;
@@ -176,7 +188,6 @@ begin
       undefine requests[p][i].line;
       grants[p][i].valid := false;
       undefine grants[p][i].gen;
-      undefine grants[p][i].ahead_of;
     end;
     ports[p].head := 0;
     ports[p].count := 0;
@@ -243,6 +254,8 @@ ruleset p : port_t do
         found := true;
       end;
     end;
+    cover "replay of a line its port has committed"
+      memory[ports[p].entry[i].line].valid & memory[ports[p].entry[i].line].port = p;
     ports[p].entry[i].state := PEND;
     ports[p].entry[i].gen := !ports[p].entry[i].gen;
     send_request(p, i);
@@ -263,7 +276,6 @@ ruleset p : port_t; i : index_t do
     end;
     grants[p][i].valid := false;
     undefine grants[p][i].gen;
-    undefine grants[p][i].ahead_of;
   end;
 end;
 
@@ -332,6 +344,7 @@ ruleset p : port_t do
       if snoops[x].allow[p] then
         snoops[x].allow[p] := false;
         if snoops[x].phase = AHEAD & !allowance_left(x) then
+          cover "commit completes a snoop" true;
           complete_snoop(x);
         end;
       else
@@ -348,6 +361,11 @@ ruleset p : port_t do
     memory[x].valid := true;
     memory[x].port := p;
     memory[x].seq := ports[p].entry[i].seq;
+    if !COMMIT_KEEPS_OWNER then
+      -- broken rule: a commit ends ownership
+      owner[x].held := false;
+      undefine owner[x].port;
+    end;
 
     clear_entry(p, i);
     ports[p].head := (i + 1) % DEPTH;
@@ -377,40 +395,32 @@ ruleset p : port_t; i : index_t do
   var x : line_t;
   begin
     x := requests[p][i].line;
+    cover "grant of a line the port already owns" owner[x].held & owner[x].port = p;
     owner[x].held := true;
     owner[x].port := p;
     last[x].held := true;
     last[x].port := p;
     grants[p][i].valid := true;
     grants[p][i].gen := requests[p][i].gen;
-    for y : line_t do
-      grants[p][i].ahead_of[y] := false;
-    end;
     requests[p][i].valid := false;
     undefine requests[p][i].gen;
     undefine requests[p][i].line;
   end;
 end;
 
--- A grant already sent reaches the ports no later than a snoop sent after it
+-- The home sends no snoop of a line while a grant of that line is in flight,
+-- because it waits for the grant credit that answers the grant. Grants of
+-- other lines may still arrive in any order with the snoop.
 ruleset p : port_t; i : index_t do
   rule "home snoops the owner"
     requests[p][i].valid
     & !snoop_open(requests[p][i].line)
     & owner[requests[p][i].line].held
     & owner[requests[p][i].line].port != p
+    & (!GRANT_HOLDS_SNOOP | !grant_in_flight(requests[p][i].line))
   ==>
-  var x : line_t;
   begin
-    x := requests[p][i].line;
-    snoops[x].phase := SENT;
-    for q : port_t do
-      for j : index_t do
-        if grants[q][j].valid then
-          grants[q][j].ahead_of[x] := true;
-        end;
-      end;
-    end;
+    snoops[requests[p][i].line].phase := SENT;
   end;
 end;
 
@@ -418,24 +428,20 @@ end;
 ruleset x : line_t do
   rule "ports decide snoop"
     snoops[x].phase = SENT
-    & !exists q : port_t do exists j : index_t do
-        grants[q][j].valid & grants[q][j].ahead_of[x]
-      end end
   ==>
   begin
     for p : port_t do
       snoops[x].hit[p] := false;
       for i : index_t do
-        if ports[p].entry[i].state != FREE & ports[p].entry[i].state != WINDOW
-           & ptag_match(ports[p].entry[i].line, x) then
-          if ports[p].entry[i].state = PEND & STALE_MARKING then
+        if ports[p].entry[i].state = OWNED & ptag_match(ports[p].entry[i].line, x) then
+          ports[p].entry[i].state := LOST;
+          snoops[x].hit[p] := true;
+        elsif ports[p].entry[i].state = PEND & ptag_match(ports[p].entry[i].line, x) then
+          if STALE_MARKING then
             ports[p].entry[i].state := STALE;
             snoops[x].hit[p] := true;
-          elsif ports[p].entry[i].state = PEND then
-            -- broken rule: no grant is taken to be owed
-            ports[p].entry[i].state := LOST;
-            snoops[x].hit[p] := true;
-          elsif ports[p].entry[i].state = OWNED then
+          elsif !PEND_KEPT then
+            -- broken rule: the entry replays with its grant still owed
             ports[p].entry[i].state := LOST;
             snoops[x].hit[p] := true;
           end;
@@ -474,8 +480,16 @@ end;
 invariant "grant owed only to a waiting entry"
   forall p : port_t do forall i : index_t do
     (requests[p][i].valid | grants[p][i].valid)
-      -> (ports[p].entry[i].state = PEND | ports[p].entry[i].state = STALE)
+      -> (ports[p].entry[i].state = PEND
+          | (STALE_MARKING & ports[p].entry[i].state = STALE))
   end end;
+
+cover "two writes of one line held by one port"
+  exists p : port_t do exists i : index_t do exists j : index_t do
+    i != j
+    & ports[p].entry[i].state != FREE & ports[p].entry[j].state != FREE
+    & ports[p].entry[i].line = ports[p].entry[j].line
+  end end end;
 
 -- Once every write of a line has committed, memory holds the newest write of
 -- the port the home granted the line to last.

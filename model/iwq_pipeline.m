@@ -2,27 +2,28 @@
 -- iwq_pipeline.m    Cycle model of one partition's ownership pipeline
 -- ============================================================================
 
--- DEPTH 3 with four writes also passes but takes 344 s, so the default run
--- keeps two entries, which four writes still reuse twice.
+-- The default run keeps two entries, which four writes reuse twice. Three
+-- entries take about two minutes and run with the larger sizes.
 const
-  DEPTH         : 2;
-  WINDOW_LINES  : 2;
-  REQ_FIFO      : 2;
-  WRITES        : 4;
-  ADDRS         : 2;
+  DEPTH               : 2;
+  WINDOW_LINES        : 2;
+  REQ_FIFO            : 2;
+  WRITES              : 4;
+  ADDRS               : 2;
 
   -- both addresses share one partial tag
-  PTAG_COLLIDE  : true;
+  PTAG_COLLIDE        : true;
 
   -- Rule switches are true in the specified design. The mutant run sets
   -- one false and expects the checker to fail.
-  STALE_MARKING : true;
-  WINDOW_UNIQUE : true;
-  SNOOP_WINS    : true;
+  PEND_KEPT           : true;
+  COMMIT_KEEPS_OWNER  : true;
+  WINDOW_UNIQUE       : true;
+  SNOOP_WINS          : true;
 
-  -- The interface's section 9 removes a delivered line from the window ahead
-  -- of a snoop decided at the same edge. False checks that text as written.
-  SEES_LEAVING  : true;
+  -- The interface's section 9 once removed a delivered line from the window
+  -- ahead of a snoop decided at the same edge. False checks that text.
+  SEES_LEAVING        : true;
 
   -- The RTL's uniqueness check leaves out the line that leaves the window at
   -- this edge, so a second line of its address may enter at the same edge.
@@ -37,7 +38,7 @@ type
   window_t : 0..WINDOW_LINES;
   fifo_t   : 0..REQ_FIFO;
 
-  state_t  : enum { FREE, PEND, OWNED, STALE, LOST, WINDOW };
+  state_t  : enum { FREE, PEND, OWNED, LOST, WINDOW };
 
   entry_t : record
     state : state_t;
@@ -240,7 +241,9 @@ end;
 
 -- One firing is one rising edge of core_clk. The parameters are the inputs
 -- at the partition's pins in the cycle before the edge, and a grant_pick of
--- DEPTH is no grant.
+-- DEPTH is no grant. A snoop of a line is not on the pins in the cycle of a
+-- grant of that line, because the home waits for the grant's credit, which
+-- comes one cycle later at the earliest.
 ruleset write_on : boolean; write_addr : addr_t; grant_pick : 0..DEPTH;
         snoop_on : boolean; snoop_addr : addr_t; go : boolean do
 rule "edge"
@@ -248,6 +251,7 @@ rule "edge"
   & (grant_pick = DEPTH | owed[grant_pick].valid)
   & (grant_pick = DEPTH | !snooping[owed[grant_pick].addr])
   & (!snoop_on | !snooping[snoop_addr])
+  & (!snoop_on | grant_pick = DEPTH | owed[grant_pick].addr != snoop_addr)
   & (!go | avail > 0)
 ==>
 var
@@ -279,8 +283,6 @@ begin
     i := grant_in.index;
     if entry[i].state = PEND & entry[i].gen = grant_in.gen then
       entry[i].state := OWNED;
-    elsif entry[i].state = STALE & entry[i].gen = grant_in.gen then
-      entry[i].state := LOST;
     else
       error "grant that no entry expects";
     end;
@@ -294,10 +296,13 @@ begin
   if snoop_in.valid then
     x := snoop_in.addr;
     for j : index_t do
-      if (entry[j].state = PEND | entry[j].state = OWNED)
+      if (entry[j].state = OWNED | (!PEND_KEPT & entry[j].state = PEND))
          & ptag_match(entry[j].addr, x) then
         take[j] := true;
       end;
+    end;
+    if grant_in.valid then
+      cover "grant and snoop at one edge" take[grant_in.index];
     end;
     for k : slot_t do
       if k < win_count & window[k].addr = x
@@ -329,17 +334,10 @@ begin
     take[e] := false;
   end;
 
-  -- Next states of the taken entries
+  -- Next states of the taken entries, a pending one only in the broken rule
   for j : index_t do
     if take[j] then
-      if entry[j].state = OWNED then
-        entry[j].state := LOST;
-      elsif STALE_MARKING then
-        entry[j].state := STALE;
-      else
-        -- broken rule: no grant is taken to be owed
-        entry[j].state := LOST;
-      end;
+      entry[j].state := LOST;
     end;
   end;
 
@@ -361,9 +359,14 @@ begin
       error "stale write: commit of a line the port does not own";
     end;
     if ahead_wait[x] then
+      cover "commit completes a snoop" true;
       ahead_wait[x] := false;
       mine[x] := false;
       snooping[x] := false;
+    end;
+    if !COMMIT_KEEPS_OWNER then
+      -- broken rule: a commit ends ownership
+      mine[x] := false;
     end;
     if window[0].seq != launch3.seq then
       error "header and data of different writes";
@@ -464,6 +467,7 @@ begin
     if entry[i].state != LOST then
       error "replay of an entry that is not lost";
     end;
+    cover "replay of an address already delivered" memory[entry[i].addr] != 0;
     entry[i].state := PEND;
     entry[i].gen := !entry[i].gen;
     replay_rd1 := replay_sel;
@@ -557,7 +561,7 @@ end;
 
 invariant "grant owed only to a waiting entry"
   forall i : index_t do
-    grant_owed(i) -> (entry[i].state = PEND | entry[i].state = STALE)
+    grant_owed(i) -> entry[i].state = PEND
   end;
 
 invariant "data"

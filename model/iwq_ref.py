@@ -5,6 +5,7 @@
 from __future__ import annotations
 
 import json
+from collections import deque
 from dataclasses import dataclass, field
 from enum import Enum
 from pathlib import Path
@@ -19,6 +20,7 @@ DEPTH = 128
 WINDOW = 8
 PTAG_MASK = 0xFFF
 DECISION_LEAD = 4
+GNT_CREDITS = 4
 
 
 class Violation(Exception):
@@ -29,7 +31,6 @@ class State(Enum):
     FREE = "FREE"
     PEND = "PEND"
     OWNED = "OWNED"
-    STALE = "STALE"
     LOST = "LOST"
     WINDOW = "WINDOW"
 
@@ -113,22 +114,16 @@ class Port:
         entry = self.entries[index]
         if not entry.owed or entry.gen != gen:
             return
+        if entry.state is not State.PEND:
+            raise Violation(f"port {self.number} entry {index} owed a grant while {entry.state.value}")
         entry.owed = False
-        if entry.state is State.PEND:
-            entry.state = State.OWNED
-        elif entry.state is State.STALE:
-            entry.state = State.LOST
+        entry.state = State.OWNED
 
     def snoop(self, addr: int) -> Response:
-        """Decision edge: partial-tag takes, then the window by full address."""
+        """Decision edge: owned lines taken by partial tag, the window by full address."""
         hit = False
         for entry in self.entries:
-            if partial_tag(entry.addr) != partial_tag(addr):
-                continue
-            if entry.state is State.PEND:
-                entry.state = State.STALE
-                hit = True
-            elif entry.state is State.OWNED:
+            if entry.state is State.OWNED and partial_tag(entry.addr) == partial_tag(addr):
                 entry.state = State.LOST
                 hit = True
         return Response(hit=hit, ahead=addr in self.window)
@@ -203,47 +198,79 @@ class Snoop:
     addr: int
     sent: int
     response: int | None = None
+    decision: int | None = None
     hit: int = 0
     ahead: int = 0
     ahead_pending: int = 0
     deferred: list[tuple[int, int]] = field(default_factory=list)
 
-    @property
-    def decision(self) -> int:
-        assert self.response is not None
-        return self.response - DECISION_LEAD
-
 
 class Home:
-    """Ownership as the home sees it, and the stale-write check on commits.
+    """Ownership as the home sees it, its grant credits and the stale-write check.
 
     A commit delivered before the decision cycle R - 4 was ordered before the
     snoop; with ahead set, the port's next commit of the line delivered in
-    cycle R - 4 or later completes the snoop.
+    cycle R - 4 or later completes the snoop. A commit does not end
+    ownership. The (GNT_CREDITS + n)-th grant credit of a stop answers its
+    n-th grant, and no snoop of a line is sent while a grant of it is
+    unanswered.
     """
 
-    def __init__(self) -> None:
+    decision_lead = DECISION_LEAD
+
+    def __init__(self, reset_credits: bool = True) -> None:
         self.owned: set[tuple[int, int]] = set()
         self.in_progress: dict[int, Snoop] = {}
+        self.pulses = [0] * STOPS
+        self.granted = [0] * STOPS
+        self.unanswered: list[deque[tuple[int, int]]] = [deque() for _ in range(STOPS)]
+        if reset_credits:
+            for stop in range(STOPS):
+                for _ in range(GNT_CREDITS):
+                    self.grant_credit(stop)
+
+    # grants and grant credits
+
+    def grant_credit(self, stop: int) -> None:
+        self.pulses[stop] += 1
+        if self.pulses[stop] <= GNT_CREDITS:
+            return
+        if not self.unanswered[stop]:
+            raise Violation(f"stop {stop} returned grant credit {self.pulses[stop]} with no grant to answer")
+        self.unanswered[stop].popleft()
+
+    def grant_in_flight(self, addr: int) -> bool:
+        return any(line == addr for queue in self.unanswered for _, line in queue)
 
     def may_grant(self, port: int, addr: int) -> bool:
+        stop = stop_of(port)
         others = any(owner != port and line == addr for owner, line in self.owned)
-        return addr not in self.in_progress and not others
+        return self.pulses[stop] > self.granted[stop] and addr not in self.in_progress and not others
 
     def grant(self, port: int, addr: int) -> None:
+        stop = stop_of(port)
+        if self.pulses[stop] <= self.granted[stop]:
+            raise Violation(f"home granted {addr:#x} on stop {stop} without a grant credit")
         if not self.may_grant(port, addr):
             raise Violation(f"home granted {addr:#x} to port {port} while another port or a snoop holds it")
+        self.granted[stop] += 1
+        self.unanswered[stop].append((port, addr))
         self.owned.add((port, addr))
+
+    # snoops and commits
 
     def snoop(self, addr: int, sent: int) -> Snoop:
         if addr in self.in_progress:
             raise Violation(f"home sent a second snoop of {addr:#x}")
+        if self.grant_in_flight(addr):
+            raise Violation(f"home snooped {addr:#x} before the credit that answers its grant of {addr:#x}")
         snoop = Snoop(addr=addr, sent=sent)
         self.in_progress[addr] = snoop
         return snoop
 
     def respond(self, snoop: Snoop, cycle: int, hit: int, ahead: int) -> None:
         snoop.response, snoop.hit, snoop.ahead = cycle, hit, ahead
+        snoop.decision = cycle - self.decision_lead
         pending = ahead
         for port, delivered in snoop.deferred:
             if delivered < snoop.decision:
@@ -304,61 +331,273 @@ class Order:
 
 
 # ----------------------------------------------------------------------------
+# Coherent fabric
+# ----------------------------------------------------------------------------
+
+REQUEST_LATENCY = 4
+GRANT_LATENCY = 4
+LAUNCH_LATENCY = 4
+HOLD = 32
+
+
+@dataclass
+class Directory:
+    owner: int | None = None
+    since: int = 0
+    committed: bool = False
+    queue: deque[tuple[int, int, int]] = field(default_factory=deque)
+    snoop: Snoop | None = None
+
+
+class Fabric:
+    """Ports around a coherent home, one step a cycle, checked by Home and Order.
+
+    The home serves the requests of each line in arrival order. It grants a
+    line that nobody owns, or that the requester owns. Another port's request
+    waits until the owner has committed a line of it or `hold` cycles have
+    passed since the grant, and until no grant of the line is in flight.
+    The home then snoops the line and grants once the snoop has completed.
+    """
+
+    def __init__(self, writes: dict[int, list[int]], start: dict[int, int] | None = None,
+                 launch_from: dict[int, int] | None = None, hold: int = HOLD, depth: int = 4,
+                 port_class: type[Port] = Port) -> None:
+        self.ports = {number: port_class(number=number, depth=depth) for number in writes}
+        self.writes = {number: deque(addrs) for number, addrs in writes.items()}
+        self.start = start or {}
+        self.launch_from = launch_from or {}
+        self.hold = hold
+        self.home = Home()
+        self.order = Order()
+        self.lines: dict[int, Directory] = {}
+        self.due: dict[int, list[tuple[str, tuple]]] = {}
+        self.cycle = 0
+        self.accepted = {number: 0 for number in writes}
+        self.committed = {number: 0 for number in writes}
+        self.launching = {number: 0 for number in writes}
+        self.log: list[tuple[int, int, int]] = []
+
+    def _at(self, cycle: int, kind: str, *args) -> None:
+        self.due.setdefault(cycle, []).append((kind, args))
+
+    def done(self) -> bool:
+        return all(not self.writes[number] and port.held == 0 and not port.window
+                   for number, port in self.ports.items())
+
+    def run(self, bound: int) -> dict[int, int]:
+        while self.cycle < bound and not self.done():
+            self.step()
+        return dict(self.committed)
+
+    # one cycle
+
+    def step(self) -> None:
+        events = self.due.pop(self.cycle, [])
+        for kind in ("grant", "decide", "deliver", "respond", "credit", "request"):
+            for event, args in events:
+                if event == kind:
+                    getattr(self, "_" + kind)(*args)
+        for addr, line in self.lines.items():
+            self._serve(addr, line)
+        for port in self.ports.values():
+            self._port(port)
+        self.cycle += 1
+
+    # events
+
+    def _grant(self, number: int, index: int, gen: int) -> None:
+        self.ports[number].grant(index, gen)
+        self._credit(stop_of(number))
+
+    def _decide(self, addr: int) -> None:
+        hit = ahead = 0
+        for number, port in self.ports.items():
+            answer = port.snoop(addr)
+            hit |= answer.hit << number
+            ahead |= answer.ahead << number
+        self._at(self.cycle + DECISION_LEAD, "respond", addr, hit, ahead)
+
+    def _deliver(self, number: int, addr: int, seq: int) -> None:
+        self.ports[number].deliver(addr)
+        self.launching[number] -= 1
+        self.home.commit(number, addr, self.cycle)
+        self.order.commit(stop_of(number), number, seq)
+        self.committed[number] += 1
+        self.log.append((self.cycle, number, addr))
+        line = self.lines[addr]
+        if line.owner == number:
+            line.committed = True
+
+    def _respond(self, addr: int, hit: int, ahead: int) -> None:
+        self.home.respond(self.lines[addr].snoop, cycle=self.cycle, hit=hit, ahead=ahead)
+
+    def _credit(self, stop: int) -> None:
+        self.home.grant_credit(stop)
+
+    def _request(self, number: int, index: int, gen: int, addr: int) -> None:
+        self.lines.setdefault(addr, Directory()).queue.append((number, index, gen))
+
+    # home
+
+    def _may_snoop(self, addr: int, line: Directory) -> bool:
+        held = line.committed or self.cycle - line.since >= self.hold
+        return held and not self.home.grant_in_flight(addr)
+
+    def _serve(self, addr: int, line: Directory) -> None:
+        if line.snoop is not None:
+            if addr in self.home.in_progress:
+                return
+            line.snoop = None
+            line.owner = None
+        if not line.queue:
+            return
+        number, index, gen = line.queue[0]
+        if line.owner in (None, number):
+            if self.home.may_grant(number, addr):
+                line.queue.popleft()
+                self.home.grant(number, addr)
+                if line.owner is None:
+                    line.owner, line.since, line.committed = number, self.cycle, False
+                self._at(self.cycle + GRANT_LATENCY, "grant", number, index, gen)
+        elif self._may_snoop(addr, line):
+            line.snoop = self.home.snoop(addr, sent=self.cycle)
+            self._at(self.cycle + DECISION_LEAD, "decide", addr)
+
+    # ports
+
+    def _port(self, port: Port) -> None:
+        number = port.number
+        port.replay()
+        port.check_head()
+        if self.cycle >= self.launch_from.get(number, 0) and len(port.window) > self.launching[number]:
+            launched = port.launch()
+            self.launching[number] += 1
+            self._at(self.cycle + LAUNCH_LATENCY, "deliver", number, launched.addr, launched.seq)
+        if self.writes[number] and self.cycle >= self.start.get(number, 0) and port.can_accept():
+            seq = self.accepted[number]
+            self.accepted[number] += 1
+            port.accept(self.writes[number].popleft(), seq)
+            self.order.accept(number, seq)
+        for index, gen, addr in port.requests:
+            self._at(self.cycle + REQUEST_LATENCY, "request", number, index, gen, addr)
+        port.requests.clear()
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
 
-def run_case(case: dict) -> list[Response]:
+def run_case(case: dict, home: Home | None = None) -> list[Response]:
     """Replays a case's steps on one port and checks its expected answers.
 
     Steps: ["accept", addr], ["grant", index], ["snoop", addr, hit, ahead],
     ["grant_snoop", index, addr, hit, ahead], ["replay", index or null],
     ["check_head", entered], ["launch", addr], ["deliver", addr],
-    ["state", index, name], ["replays", count].
+    ["state", index, name], ["replays", count]. Each step is one cycle.
+    With "home" set, a Home checks every grant, snoop and commit, and a
+    snoop is answered by ["respond", addr]. ["snoop_sent", addr] sends a
+    snoop ahead of its decision, and ["complete", addr, done] checks whether
+    the snoop has completed. A case with "writes" runs on a Fabric instead.
     """
+    if "writes" in case:
+        run_fabric_case(case)
+        return []
+    if home is None and case.get("home"):
+        home = Home()
+    name = case["name"]
     port = Port(number=case.get("port", 0), depth=case.get("depth", DEPTH))
+    bit = 1 << port.number
+    sent: dict[int, Snoop] = {}
+    decided: dict[int, tuple[Snoop, int, Response]] = {}
     answers = []
     seq = 0
+    clock = 0
     for step in case["steps"]:
+        clock += 1
         kind, args = step[0], step[1:]
+        if kind in ("snoop_sent", "respond", "complete") and home is None:
+            raise Violation(f"{name}: step {kind} needs the home")
         if kind == "accept":
             port.accept(int(args[0], 0), seq)
             seq += 1
-        elif kind == "grant":
+        elif kind in ("grant", "grant_snoop"):
             index = args[0]
+            if home is not None:
+                home.grant(port.number, port.entries[index].addr)
             port.grant(index, port.entries[index].gen)
-        elif kind in ("snoop", "grant_snoop"):
-            if kind == "snoop":
-                addr, hit, ahead = int(args[0], 0), args[1], args[2]
-                answer = port.snoop(addr)
-            else:
-                index, addr, hit, ahead = args[0], int(args[1], 0), args[2], args[3]
-                answer = port.grant_and_snoop(index, port.entries[index].gen, addr)
-            answers.append(answer)
-            if (answer.hit, answer.ahead) != (bool(hit), bool(ahead)):
-                raise Violation(f"{case['name']}: snoop of {addr:#x} gave hit {answer.hit} ahead {answer.ahead}, "
-                                f"expected hit {bool(hit)} ahead {bool(ahead)}")
+            if home is not None:
+                home.grant_credit(stop_of(port.number))
+        elif kind == "snoop_sent":
+            addr = int(args[0], 0)
+            sent[addr] = home.snoop(addr, sent=clock)
+        elif kind == "respond":
+            snoop, decision, answer = decided.pop(int(args[0], 0))
+            clock = max(clock, decision + DECISION_LEAD)
+            home.respond(snoop, cycle=decision + DECISION_LEAD,
+                         hit=bit if answer.hit else 0, ahead=bit if answer.ahead else 0)
+        elif kind == "complete":
+            addr = int(args[0], 0)
+            if (addr not in home.in_progress) != bool(args[1]):
+                raise Violation(f"{name}: snoop of {addr:#x} complete is {addr not in home.in_progress}, "
+                                f"expected {bool(args[1])}")
         elif kind == "replay":
             if port.replay() != args[0]:
-                raise Violation(f"{case['name']}: replay did not choose entry {args[0]}")
+                raise Violation(f"{name}: replay did not choose entry {args[0]}")
         elif kind == "check_head":
             if port.check_head() != bool(args[0]):
-                raise Violation(f"{case['name']}: head check expected {bool(args[0])}")
+                raise Violation(f"{name}: head check expected {bool(args[0])}")
         elif kind == "launch":
             launched = port.launch()
             if launched.addr != int(args[0], 0):
-                raise Violation(f"{case['name']}: launched {launched.addr:#x}, expected {args[0]}")
+                raise Violation(f"{name}: launched {launched.addr:#x}, expected {args[0]}")
         elif kind == "deliver":
-            port.deliver(int(args[0], 0))
+            addr = int(args[0], 0)
+            port.deliver(addr)
+            if home is not None:
+                home.commit(port.number, addr, clock)
         elif kind == "state":
             if port.state_of(args[0]).value != args[1]:
-                raise Violation(f"{case['name']}: entry {args[0]} is {port.state_of(args[0]).value}, expected {args[1]}")
+                raise Violation(f"{name}: entry {args[0]} is {port.state_of(args[0]).value}, expected {args[1]}")
         elif kind == "replays":
             if port.replays != args[0]:
-                raise Violation(f"{case['name']}: {port.replays} replays, expected {args[0]}")
-        else:
-            raise Violation(f"{case['name']}: unknown step {kind}")
+                raise Violation(f"{name}: {port.replays} replays, expected {args[0]}")
+        elif kind != "snoop":
+            raise Violation(f"{name}: unknown step {kind}")
+
+        # snoop decision, after the grant of a grant_snoop step
+        if kind in ("snoop", "grant_snoop"):
+            addr, hit, ahead = int(args[-3], 0), args[-2], args[-1]
+            if home is not None:
+                snoop = sent.pop(addr, None) or home.snoop(addr, sent=clock - DECISION_LEAD)
+            answer = port.snoop(addr)
+            answers.append(answer)
+            if (answer.hit, answer.ahead) != (bool(hit), bool(ahead)):
+                raise Violation(f"{name}: snoop of {addr:#x} gave hit {answer.hit} ahead {answer.ahead}, "
+                                f"expected hit {bool(hit)} ahead {bool(ahead)}")
+            if home is not None:
+                decided[addr] = (snoop, clock, answer)
+    if decided or sent:
+        raise Violation(f"{name}: snoops of {[hex(addr) for addr in {**sent, **decided}]} left unanswered")
     return answers
+
+
+def fabric_of(case: dict, fabric_class: type[Fabric] = Fabric, **options) -> Fabric:
+    writes = {int(number): [int(addr, 0) for addr in addrs] for number, addrs in case["writes"].items()}
+    return fabric_class(writes,
+                        start={int(number): cycle for number, cycle in case.get("start", {}).items()},
+                        launch_from={int(number): cycle for number, cycle in case.get("launch_from", {}).items()},
+                        hold=case.get("hold", HOLD), depth=case.get("depth", 4), **options)
+
+
+def run_fabric_case(case: dict, **options) -> Fabric:
+    """Runs the case's writes to the bound and checks the lines each port committed."""
+    fabric = fabric_of(case, **options)
+    committed = fabric.run(case["bound"])
+    expected = {int(number): count for number, count in case["commits"].items()}
+    if committed != expected:
+        raise Violation(f"{case['name']}: committed {committed} by cycle {fabric.cycle}, expected {expected}")
+    return fabric
 
 
 def load_cases(folder: Path) -> list[dict]:

@@ -11,9 +11,19 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import iwq_ref  # noqa: E402
-from iwq_ref import Home, Order, Port, State, Violation  # noqa: E402
+from iwq_ref import Fabric, Home, Order, Port, State, Violation, partial_tag, stop_of  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+LINE = 0x4_0040
+
+
+def case_named(file: str) -> dict:
+    return next(case for case in iwq_ref.load_cases(CASES) if case["file"] == file)
+
+
+def granted(home: Home, port: int, addr: int) -> None:
+    home.grant(port, addr)
+    home.grant_credit(stop_of(port))
 
 
 # ----------------------------------------------------------------------------
@@ -47,6 +57,17 @@ def test_grant_and_snoop_at_one_edge():
     gen = port.entries[index].gen
     assert port.replay() == index
     assert port.entries[index].gen == gen ^ 1
+
+
+def test_snoop_leaves_a_pending_entry():
+    port = Port(number=0)
+    index = port.accept(LINE, 0)
+    answer = port.snoop(LINE)
+    assert not answer.hit and not answer.ahead
+    assert port.state_of(index) is State.PEND
+    port.grant(index, port.entries[index].gen)
+    assert port.state_of(index) is State.OWNED
+    assert port.replay() is None
 
 
 def test_full_queue_takes_exactly_depth():
@@ -102,7 +123,7 @@ def test_window_limit():
 
 def test_commit_before_decision_is_ordered_before():
     home = Home()
-    home.grant(0, 0x40)
+    granted(home, 0, 0x40)
     snoop = home.snoop(0x40, sent=100)
     home.commit(0, 0x40, cycle=103)
     home.respond(snoop, cycle=108, hit=0, ahead=0)
@@ -111,7 +132,7 @@ def test_commit_before_decision_is_ordered_before():
 
 def test_commit_at_decision_needs_ahead():
     home = Home()
-    home.grant(0, 0x40)
+    granted(home, 0, 0x40)
     snoop = home.snoop(0x40, sent=100)
     home.commit(0, 0x40, cycle=104)
     home.respond(snoop, cycle=108, hit=0, ahead=1)
@@ -120,7 +141,7 @@ def test_commit_at_decision_needs_ahead():
 
 def test_stale_write_is_caught():
     home = Home()
-    home.grant(0, 0x40)
+    granted(home, 0, 0x40)
     snoop = home.snoop(0x40, sent=100)
     home.commit(0, 0x40, cycle=104)
     with pytest.raises(Violation, match="stale write"):
@@ -129,7 +150,7 @@ def test_stale_write_is_caught():
 
 def test_ahead_waits_for_the_commit():
     home = Home()
-    home.grant(5, 0x80)
+    granted(home, 5, 0x80)
     snoop = home.snoop(0x80, sent=10)
     home.respond(snoop, cycle=18, hit=0, ahead=1 << 5)
     assert not home.may_grant(1, 0x80)
@@ -147,7 +168,7 @@ def test_snoop_at_delivery_edge(offset):
     addr = 0x6_0A00 + offset
     index = port.accept(addr, 0)
     port.grant(index, port.entries[index].gen)
-    home.grant(0, addr)
+    granted(home, 0, addr)
     assert port.check_head()
     port.launch()
     delivered, response = 200, 200 + offset + iwq_ref.DECISION_LEAD
@@ -171,6 +192,47 @@ def test_home_grants_one_port_at_a_time():
     home.grant(0, 0x99)
     with pytest.raises(Violation):
         home.grant(4, 0x99)
+
+
+def test_snoop_waits_for_the_grant_credit():
+    home = Home()
+    home.grant(1, LINE)
+    home.grant(2, 0x80)
+    with pytest.raises(Violation, match="before the credit"):
+        home.snoop(LINE, sent=10)
+    home.grant_credit(stop_of(2))
+    with pytest.raises(Violation, match="before the credit"):
+        home.snoop(LINE, sent=11)
+    home.grant_credit(stop_of(1))
+    home.snoop(LINE, sent=12)
+
+
+def test_grant_credits_answer_grants_in_order():
+    home = Home(reset_credits=False)
+    with pytest.raises(Violation, match="without a grant credit"):
+        home.grant(0, LINE)
+    home.grant_credit(0)
+    home.grant(0, LINE)
+    home.grant_credit(0)
+    home.grant(4, 0x80)
+    for _ in range(iwq_ref.GNT_CREDITS - 2):
+        home.grant_credit(0)
+    assert home.grant_in_flight(LINE) and home.grant_in_flight(0x80)
+    home.grant_credit(0)
+    assert not home.grant_in_flight(LINE) and home.grant_in_flight(0x80)
+    home.grant_credit(0)
+    assert not home.grant_in_flight(0x80)
+    with pytest.raises(Violation, match="no grant to answer"):
+        home.grant_credit(0)
+
+
+def test_commit_keeps_ownership():
+    home = Home()
+    granted(home, 3, LINE)
+    home.commit(3, LINE, cycle=20)
+    home.commit(3, LINE, cycle=21)
+    assert not home.may_grant(7, LINE)
+    assert home.may_grant(3, LINE)
 
 
 # ----------------------------------------------------------------------------
@@ -200,7 +262,120 @@ def test_case_file(case):
 
 
 def test_case_with_a_wrong_expectation_fails():
-    case = iwq_ref.load_cases(CASES)[0]
+    case = case_named("r3_two_false_matches.json")
     wrong = dict(case, steps=[step if step[0] != "replays" else ["replays", 2] for step in case["steps"]])
     with pytest.raises(Violation):
         iwq_ref.run_case(wrong)
+
+
+# ----------------------------------------------------------------------------
+# Two ports writing one line
+# ----------------------------------------------------------------------------
+
+
+class OldRulePort(Port):
+    """Former rule: a snoop marks a matching pending entry stale, and its grant is discarded."""
+
+    def __post_init__(self) -> None:
+        super().__post_init__()
+        self.stale: set[int] = set()
+
+    def snoop(self, addr: int) -> iwq_ref.Response:
+        answer = super().snoop(addr)
+        for index, entry in enumerate(self.entries):
+            if entry.state is State.PEND and partial_tag(entry.addr) == partial_tag(addr):
+                self.stale.add(index)
+                answer.hit = True
+        return answer
+
+    def grant(self, index: int, gen: int) -> None:
+        entry = self.entries[index]
+        if index in self.stale and entry.owed and entry.gen == gen:
+            self.stale.discard(index)
+            entry.owed = False
+            entry.state = State.LOST
+            return
+        super().grant(index, gen)
+
+
+def test_old_rule_makes_no_progress():
+    case = case_named("two_ports_one_line.json")
+    fabric = iwq_ref.fabric_of(case, port_class=OldRulePort)
+    fabric.run(case["bound"])
+    assert fabric.cycle == case["bound"]
+    assert [entry for entry in fabric.log if entry[2] == LINE] == []
+    assert all(port.replays >= 20 for port in fabric.ports.values())
+    with pytest.raises(Violation, match="committed"):
+        iwq_ref.run_fabric_case(case, port_class=OldRulePort)
+
+
+class EagerFabric(Fabric):
+    """A home that snoops without waiting for the grant credit."""
+
+    def _may_snoop(self, addr, line):
+        return line.committed or self.cycle - line.since >= self.hold
+
+
+def test_home_that_snoops_over_a_grant_is_caught():
+    case = dict(case_named("two_ports_one_line.json"), hold=0)
+    iwq_ref.run_fabric_case(case)
+    with pytest.raises(Violation, match="before the credit"):
+        iwq_ref.run_fabric_case(case, fabric_class=EagerFabric)
+
+
+# ----------------------------------------------------------------------------
+# Same line twice, and ahead
+# ----------------------------------------------------------------------------
+
+
+def test_commit_after_losing_the_line_is_a_stale_write():
+    port, home = Port(number=0, depth=8), Home()
+    for seq in range(2):
+        index = port.accept(LINE, seq)
+        granted(home, 0, LINE)
+        port.grant(index, port.entries[index].gen)
+    assert port.check_head()
+    port.launch()
+    port.deliver(LINE)
+    home.commit(0, LINE, cycle=10)
+    snoop = home.snoop(LINE, sent=11)
+    answer = port.snoop(LINE)
+    home.respond(snoop, cycle=19, hit=int(answer.hit), ahead=int(answer.ahead))
+    assert port.state_of(1) is State.LOST
+
+    # the second write forced into the window without its replay
+    port.entries[1].state = State.OWNED
+    assert port.check_head()
+    port.launch()
+    port.deliver(LINE)
+    with pytest.raises(Violation, match="stale write"):
+        home.commit(0, LINE, cycle=25)
+
+
+class CommitEndsOwnership(Home):
+    def commit(self, port, addr, cycle):
+        super().commit(port, addr, cycle)
+        self.owned.discard((port, addr))
+
+
+def test_second_write_needs_ownership_kept_after_commit():
+    with pytest.raises(Violation, match="stale write"):
+        iwq_ref.run_case(case_named("same_line_no_snoop.json"), home=CommitEndsOwnership())
+
+
+class LateDecision(Home):
+    decision_lead = 0
+
+
+class EarlyDecision(Home):
+    decision_lead = 2 * iwq_ref.DECISION_LEAD
+
+
+def test_ahead_commit_counted_from_the_decision():
+    with pytest.raises(Violation, match="complete is False"):
+        iwq_ref.run_case(case_named("ahead_commit_before_response.json"), home=LateDecision())
+
+
+def test_first_write_does_not_complete_the_snoop():
+    with pytest.raises(Violation, match="complete is True"):
+        iwq_ref.run_case(case_named("ahead_second_of_two_writes.json"), home=EarlyDecision())
