@@ -161,3 +161,6 @@ partition, and then the top, can be rebuilt and signed off again. The run's
 changes to the clock hooks and to the partition's settings are kept beside
 this record as ``iwq_part_hold_01.patch``, a patch for ``patch -p1`` on the
 commit that the run table names.
+
+The patch was later taken into the main line's flow, with the delay cells
+freed for the hold repair alone, in run ``iwq_part_route_04``.

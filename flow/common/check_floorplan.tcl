@@ -143,7 +143,7 @@ check [expr {[llength $wrong] == 0}] "macro pairs face their channels, back to b
 # ----------------------------------------------------------------------------
 
 proc is_buffer {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 # Scan inputs and ports reached from a net through buffers and inverters

@@ -73,11 +73,15 @@ export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/clock_tree_post.tcl
 # tree's latency
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# CTS_ARGS replaces every other tree setting. The skew bound keeps the
-# registers on port paths near the mean arrival, which sign-off holds to
-# 5% of the period.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+# CTS_ARGS replaces every other tree setting. TREE_ARGS brings the tree
+# builder's own options from the make include: a skew bound, which keeps the
+# registers on port paths near the mean arrival that sign-off holds to 5% of
+# the period, and the input registers' lead below.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(TREE_ARGS) \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Lead in ps of the registers that capture an input (clock_tree_pre.tcl)
+export INPUT_REGISTER_LEAD = 35
 
 # ----------------------------------------------------------------------------
 # Routing and final

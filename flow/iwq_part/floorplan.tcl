@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl    Partition outline sized from the synthesized area
+# floorplan.tcl    Partition outline and its area estimate
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -72,8 +72,14 @@ set rows       [expr {$height / $row_height}]
 set taps       [expr {($rows * (2 + $aspect * $height / $tap_distance) + $macro_count * 2 * 34.0 / $row_height) * $tap_width * $row_height}]
 
 set core_area  [expr {$core_area + $taps / $target_utilization}]
-set height     [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set width      [expr {ceil($aspect * $height / $site_width) * $site_width}]
+set estimated_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set estimated_width  [expr {ceil($aspect * $estimated_height / $site_width) * $site_width}]
+
+# The top places this outline eight times, so the core stays at the size
+# of the views that the top was built with, whatever a later netlist's
+# estimate says. The macro row and the pins follow the core and stay put.
+set width  162.0
+set height 81.0
 
 set core_x1 [expr {$core_margin + $width}]
 set core_y1 [expr {$core_margin + $height}]
@@ -94,6 +100,7 @@ puts [format "  port buffers        %10.1f um2  (%d ports)" $port_area $port_cou
 puts [format "  tree and repair     %10.1f um2  (%.0f%%)" [expr {$logic_area - $cell_area - $scan_growth - $port_area}] [expr {100 * $growth}]]
 puts [format "  taps                %10.1f um2" $taps]
 puts [format "  macros              %10.1f um2  (%d)" $macro_area $macro_count]
+puts [format "  core from the area  %10.3f x %.3f um" $estimated_width $estimated_height]
 puts [format "  core                %10.3f x %.3f um" $width $height]
 puts [format "  utilization placed  %10.1f %%" $placed_utilization]
 puts [format "  utilization routed  %10.1f %%  (target %.0f%%)" $routed_utilization [expr {100 * $target_utilization}]]
