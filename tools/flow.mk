@@ -11,6 +11,8 @@ BUILD     := $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
+include $(ROOT)/tools/tree.mk
+
 GATESYN  := gatesyn
 LAYPNR   := $(shell command -v laypnr)
 OPENROAD := $(shell command -v openroad)
@@ -71,6 +73,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_BUILD) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) SDC_FILE=$$($(1)_SDC) \
     CONSTRAINTS_SDC=$$($(1)_SDC) SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+    TREE_ARGS="$$($(1)_TREE_ARGS)" \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Synthesis
@@ -125,7 +128,7 @@ $(call stage,$(1),views,3_6_place_repair_timing,$$($(1)_COMMON)/write_views.tcl,
 
 # Clock tree; its hooks hang the macros' clock pins on the register tree,
 # source the SDC again for the tree's latency and repair
-$(call stage,$(1),4_1_cts,3_6_place_repair_timing,$$($(1)_COMMON)/clock_tree_pre.tcl $$($(1)_COMMON)/clock_tree_post.tcl,\
+$(call stage,$(1),4_1_cts,3_6_place_repair_timing,$$($(1)_COMMON)/clock_tree_pre.tcl $$($(1)_COMMON)/clock_tree_post.tcl $(ROOT)/tools/tree.mk,\
     $$($(1)_ORFS) do-4_1_cts do-4_cts)
 
 # Routing, global then detailed, and filler cells
