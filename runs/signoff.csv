@@ -3,15 +3,15 @@ iwq_part,bench_pair_port_lines_per_cycle,0.5
 iwq_part,bench_port_lines_per_cycle,0.9995
 iwq_part,bench_snoop_latency_cycles,8
 iwq_part,bench_stop_lines_per_cycle,1
-iwq_part,cell_area_um2,4115.54
+iwq_part,cell_area_um2,3846.83
 iwq_part,core_area_um2,13122
 iwq_part,die_area_um2,14190.4
 iwq_part,excepted_endpoints,0
 iwq_part,exceptions,2
-iwq_part,hold_slack_ns,0.011522
+iwq_part,hold_slack_ns,0.008583
 iwq_part,period_ns,1.1765
-iwq_part,power_mw,73.8615
-iwq_part,setup_slack_ns,0.155653
-iwq_part,synth_cells,20888
+iwq_part,power_mw,73.8855
+iwq_part,setup_slack_ns,0.121691
+iwq_part,synth_cells,20382
 iwq_part,timed_endpoints,23786
-iwq_part,wire_length_um,215199
+iwq_part,wire_length_um,219117
