@@ -73,6 +73,7 @@
       "+test=apb_reset",
       "+test=apb_regs",
       "+test=review_cases",
+      "+test=review_cases_2",
       "+test=entries"
     ]
   },

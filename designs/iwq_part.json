@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=entries",
       "+test=review_cases",
+      "+test=review_cases_2",
       "+test=snoop_storm +seed=3",
       "+test=full_empty",
       "+test=same_line"
