@@ -11,7 +11,8 @@ and the architecture alone. Concrete cases were worked through it step by step
 and its budgets recomputed, and only faults that could be shown with a failing
 case were kept. Each fault, its fix and the test or run that covers it are
 listed in the table below. A later change to the architecture is reviewed in the
-same way, and R13 records the first.
+same way, and R13 records the first. A second review of the plan, made by
+reading alone, gave R14 to R17.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +50,13 @@ same way, and R13 records the first.
        on pending entry 5 leave two grants in flight. Entry 5 commits and is
        reallocated to line W, and the late grant for X marks W owned.
      - Blocks function
-     - One request in flight per entry. A snooped pending entry becomes STALE,
-       its grant is discarded, and it is then replayed. An entry is not freed
-       while a grant is owed.
-     - Pipeline model (its ``STALE_MARKING`` mutant is caught) and testbench
-       run ``review_cases``, two false matches on one pending entry at a full
+     - One request in flight per entry, and an entry is not freed while a
+       grant is owed. The first fix marked a snooped pending entry stale and
+       discarded its grant. R15 replaced it, and a snoop now leaves a pending
+       entry unchanged.
+     - Pipeline model (its ``PEND_KEPT`` mutant, which lets a snoop replay a
+       pending entry while its grant is owed, is caught) and testbench run
+       ``review_cases``, two false matches on one pending entry at a full
        queue; both pass
    * - R4
      - At full commit rate the replay is starved of the record macros' read
@@ -138,9 +141,63 @@ same way, and R13 records the first.
      - The credit loop from a partition's request output register through the
        top's request buffer and back is four cycles. With two-entry buffers a
        busy port sends one request every two cycles, and its commits fall to
-       half a line a cycle.
+       half a line a cycle. The second review found the same case.
      - Degrades a locked goal
      - Request buffers of four entries (Helvite-IWQ specification, section
        5.3).
      - Testbench run ``workload``, ``port_lines_per_cycle`` 0.9995, 0.7995
        with the five-cycle loop first built (run bench_01)
+   * - R14
+     - ``_ahead`` does not say which commit the fabric must wait for. A line of
+       X delivered between the decision and the response leaves a fabric that
+       waits for a later commit hung. With two writes of X, the first
+       delivered before the decision and the second still in the window, a
+       fabric that takes any commit seen since the snoop completes on the
+       first and lets the second overwrite the new owner's data.
+     - Blocks function
+     - Already settled by the interface (section 5.5): the snoop completes on
+       the next commit of X delivered at or after the decision edge, R - 4,
+       even before the response, and the window holds one line of X at most.
+       The interface now says so in those words.
+     - Testbench run ``review_cases_2`` (a line delivered at each cycle from
+       the decision edge to the response, and two writes of X with commit
+       credits withheld) and the reference model's two ahead cases; all pass
+   * - R15
+     - A snoop marks pending entries stale, so two ports that write one line
+       livelock. Port 1's request makes the home snoop port 0, and the same
+       snoop cancels port 1's own pending request. Its grant is discarded, the
+       roles swap, and every grant that needed a snoop is lost.
+     - Blocks function
+     - A snoop takes only held ownership and leaves a pending entry unchanged.
+       The home sends no snoop of a line until the grant credit that answers
+       its last grant of that line has returned, and grant credits answer
+       grants in order (interface, sections 5.1 and 5.5). The top needed no
+       change, since it returns each grant credit after the grant is on the
+       pins.
+     - Testbench run ``review_cases_2`` with a coherent home, two ports
+       writing one line (commits stop under the former rule); the reference
+       model's two-port case (all lines by cycle 117, none in 2,000 cycles
+       under the former rule) and the message model's ``GRANT_HOLDS_SNOOP``
+       and ``PEND_KEPT`` mutants; all pass
+   * - R16
+     - The plan leaves open whether a commit ends ownership. A fabric that
+       treats the commit as a write-back gives X away unsnooped, and a second
+       queued write of X from the same port then commits without ownership.
+     - Blocks function
+     - The interface (section 5.5) states that a commit does not end
+       ownership, which stays with the port until a snoop of the line
+       completes.
+     - Testbench run ``review_cases_2``, two writes of X from one port with
+       and without a snoop between their commits; the reference model's two
+       same-line cases and the ``COMMIT_KEEPS_OWNER`` mutants of both models;
+       all pass
+   * - R17
+     - The planned entry record keeps the 46-bit address, the byte enables and
+       the tag, so 18 of the 64 header bits that the commit must send are
+       stored nowhere.
+     - Blocks function
+     - Already settled by the specification (section 4.9): record macro 0
+       holds the whole header and record macro 1 the byte enables. The tag is
+       formed from the pair member, entry index and generation bit.
+     - Testbench run ``review_cases_2``, random values in all 64 header bits
+       compared on every commit; passes

@@ -674,29 +674,34 @@ from the RTL. It plays the root ports and the fabric's home by the rules of
 Helvite-IWQ interface, section 5.5. The partition is tested where it stands, by
 the top's testbench, at the partition's level as instance ``dut.u_part_0``.
 
-The testbench's runs are listed in the table below. They stay under 40 seconds
-together. None has been run yet.
+The testbench's runs are listed in the table below. Together they simulate
+for about 13 seconds (sign-off's bench check on commit ``d069dbf``).
 
-=================  ===========================================================================
-Run                Content
-=================  ===========================================================================
-``workload``       Sustained traffic with one port of each pair busy, then both, then snoops
-                   that hit deep in the queue. Prints the figures of section 11.3
-``random``         Random traffic, credits, grants and snoops
-``snoop_ahead``    Snoops to a line credited while stop credits are withheld, and to lines
-                   launched 0 to 3 cycles earlier
-``false_match``    False-match snoops against the launching and the credited head, and two
-                   false matches on one pending entry at a full queue
-``grant_race``     A grant and a snoop at one edge, and a snoop against the head entering the
-                   launch window
-``queue_full``     ``DEPTH`` lines held, and several lines of one address in one port
-``core_reset``     Core reset in mid-traffic, the shortest allowed pulse, a credit in the first
-                   allowed cycle, entry states and first snoop responses after the reset
-``apb_reset``      APB reset alone in mid-traffic, and a read and a write that start in the
-                   first ``pclk`` cycle after ``presetn`` rises
-``registers``      Register map, errors, accesses during and just after a core reset, port
-                   enables
-=================  ===========================================================================
+==================  ==========================================================================
+Run                 Content
+==================  ==========================================================================
+``workload``        Sustained traffic with one port of each pair busy, then both, then snoops
+                    that hit deep in the queue. Prints the figures of section 11.3 and fails
+                    if a lone busy port commits under 0.98 lines a cycle
+``snoop_storm``     Random traffic with frequent snoops, true and false matches
+``same_line``       Several lines of one address queued in one port
+``full_empty``      ``DEPTH`` lines held, the queue drained, and two false matches on one
+                    pending entry at a full queue
+``credits``         Credits withheld and returned late on every channel
+``core_reset``      Core reset in mid-traffic, the shortest allowed pulse, a credit in the
+                    first allowed cycle, entry states and first snoop responses after it
+``apb_reset``       APB reset alone in mid-traffic, and a read and a write that start in the
+                    first ``pclk`` cycle after ``presetn`` rises
+``apb_regs``        Register map, errors, accesses during and just after a core reset, port
+                    enables
+``review_cases``    The first review's cases (Helvite-IWQ design review, R1 and R2), the
+                    delivery-edge sweep, and a grant and a snoop at one edge
+``review_cases_2``  The second review's cases (R14 to R17): commits that answer a snoop ahead,
+                    two ports writing one line through a coherent home, two writes of one
+                    line from one port, and random values in all 64 header bits
+``entries``         Every entry of every port: a hit when owned, none when pending, a grant
+                    and a snoop at one edge, and stray grants
+==================  ==========================================================================
 
 11.3 Figures and goals
 ----------------------
