@@ -175,7 +175,10 @@ reading alone, gave R14 to R17.
        change, since it returns each grant credit after the grant is on the
        pins.
      - Testbench run ``review_cases_2`` with a coherent home, two ports
-       writing one line (commits stop under the former rule); the reference
+       writing one line 8 times each (done in 167 cycles; the former RTL still
+       held 14 of the 16 lines after 1,500 cycles, with a home that keeps a
+       granted line 10 cycles, and finished when it kept it 14 or more); the
+       reference
        model's two-port case (all lines by cycle 117, none in 2,000 cycles
        under the former rule) and the message model's ``GRANT_HOLDS_SNOOP``
        and ``PEND_KEPT`` mutants; all pass
