@@ -79,6 +79,14 @@ credit and the first cycle in which it returns one are given in Helvite-IWQ
 interface, section 7.1. The fabric and the root ports must return no credit
 earlier than that section allows.
 
+The fabric's home must keep the rules of Helvite-IWQ interface, section 5.5,
+or lines can commit without ownership. It returns commit credits whatever
+snoops it holds, and sends no snoop of a line until the grant credit that
+answers its last grant of that line has arrived. A commit leaves the port the
+owner of its line. A snoop answered ahead completes on the port's next commit
+of that line that is delivered at or after the decision edge, four cycles
+before the response, which may be before the response arrives.
+
 The port budgets that the chip must meet at the block's pins are given in
 Helvite-IWQ specification, section 8.1. Each port is registered inside the
 block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
