@@ -24,10 +24,11 @@ if {$timing_mode ni {flow func shift}} {
 # ----------------------------------------------------------------------------
 
 # Periods in ps
-set core_period 1176.5
-set apb_period  10000.0
+set core_period  1176.5
+set apb_period   10000.0
+set shift_period 10000.0
 if {$timing_mode eq "shift"} {
-    set core_period 10000.0
+    set core_period $shift_period
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -78,8 +79,8 @@ set apb_outside  [at_mean_arrival pclk]
 
 # Outside delays in ps. Shift gives every port 4 ns. In func and in the flow
 # the chains' ports take the budget of the root ports beside them. scan_en
-# and test_mode, held in both sign-off modes, take none in the flow, which
-# is stricter than shift's 4 of 10 ns.
+# and test_mode, held in both sign-off modes, take none in the flow, where
+# a bound of their own replaces the core period (below).
 if {$timing_mode eq "shift"} {
     set root_in_delay    4000
     set root_out_delay   4000
@@ -136,6 +137,16 @@ set_output_delay {*}$core_outside -max $scan_delay    [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0              [get_ports scan_out*]
 set_input_delay  {*}$core_outside -max $control_delay [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0              [get_ports scan_en]
+
+# The flow times both modes at once with scan_en and test_mode free, while
+# the tester changes them only between shift cycles at 100 MHz. Their paths
+# in the flow are held to shift's 6 of 10 ns, what the tester's 4 ns leaves,
+# so that the tree's 450 ps of latency and the partitions' scan_en arcs are
+# not set against the 1176.5 ps core period. Hold stays timed at the core
+# clock.
+if {$timing_mode eq "flow"} {
+    set_max_delay [expr {$shift_period - 4000}] -from [get_ports {scan_en test_mode}]
+}
 
 # ----------------------------------------------------------------------------
 # pclk: APB

@@ -128,23 +128,94 @@ shift. ``test_mode`` is timed on ``pclk``, because it reaches ``pready``
 through the APB reset bypass. Scan chains must not pass between the two
 clocks, since the crossing exceptions remove hold there.
 
-5 Power bumps
-=============
+5 Power grid and bumps
+======================
 
-The top is fed from bumps on its M9 straps. The top's grid script places
-straps 1.6 um wide, a VSS and VDD pair every 21.6 um from an offset of 5 um,
-so that the routed block (run helvite_iwq_route_04) has a VSS strap along
-x = 5.0 + 21.6 k and a VDD strap along x = 8.2 + 21.6 k. Each rail has a bump
-on every other strap, 43.2 um apart along both axes. The bump array is given
-in the table below.
+5.1 Load
+--------
 
-======  =================================  =================================  ======
-Rail    Columns (x, um)                    Rows (y, um)                       Bumps
-======  =================================  =================================  ======
-VDD     8.2 + 43.2 i, i = 0 to 15          22.0 + 43.2 j, j = 0 to 5          96
-VSS     26.6 + 43.2 i, i = 0 to 15         22.0 + 43.2 j, j = 0 to 5          96
-======  =================================  =================================  ======
+The block draws 614 mW at the workload's activity, 591 mW of it in the eight
+partitions (73.9 mW each, from their own runs). At 0.7 V each partition
+takes 105.5 mA on each rail. The drop limit of 3% a rail is shared as 1.0%
+inside each partition and 2.0% (14 mV) in the top. The drop analysis draws
+a partition's current from the middle of each of its 15 M6 supply pins of a
+rail, so each rail's load lies on a line down the partition's middle, at
+x = 83.16 + 176.256 k um. The grid and the bumps are laid out around those
+lines.
 
-A 16 um pad feeds its strap at three points 6 um apart, which the sign-off
-configuration lists as the sources of each rail. A change to the M9 strap
-pitch or offset moves these points.
+5.2 Grid
+--------
+
+The top's grid is listed in the table below. Pitches are those of one rail.
+
+=======  ========  ========  =================================================
+Layer    Width     Pitch     Where
+=======  ========  ========  =================================================
+M1, M2   0.018 um  0.54 um   Rails of the cell rows
+M5       0.120 um  10.8 um   Spine, channels and edge strips, rails to M6
+M6       0.288 um  10.8 um   Spine and channels, and one pair in each edge strip
+M7       0.544 um  1.232 um  Over the partitions, a VSS strap on each middle
+M7       0.544 um  21.6 um   Spine, channels and edge strips
+M8       1.7 um    5.4 um    Whole die, at the partitions' pin pitch
+M9       2.0 um    6.0 um    Whole die, VSS at x = 1.0 + 6 k, VDD at 4.0 + 6 k
+=======  ========  ========  =================================================
+
+M8 and M9 straps are at most 2.0 um wide, and straps of this length need
+1.0 um between them, so each rail can cover a third of either layer. Taken
+together, the M8 and M9 straps of a rail conduct like a sheet of about
+0.401 x 3 = 1.2 ohm a square.
+
+Over the partitions, 0.544 um M7 straps 0.072 um apart cover 88% of M7, so
+no top net crosses a partition. The VSS strap on a partition's middle takes
+the middle of every VSS pin straight into a via of 28 cuts (0.29 ohm), and
+VDD straps stand 0.616 um either side of it. M8 follows the 5.4 um pitch of
+the partitions' pin pairs. Its VDD strap covers the VDD pins of both rows,
+so that M7 runs straight up from them, and its VSS strap lies 0.6 um from the
+VSS pins, which is why VSS and not VDD has the middle M7 strap.
+
+With a source on every M9 strap every 5.4 um, the floorplan's grid drops
+0.74% on VDD and 0.78% on VSS. This is the part of the drop that lies below
+M9.
+
+5.3 Bumps
+---------
+
+The pads are 16 um squares in a checkerboard of the two rails, 22.032 um
+apart along each row and 45 um between rows, which leaves 6 um between
+neighbouring pads. The column pitch is an eighth of the partitions' column
+pitch of 176.256 um, so that a column lies on every partition's middle, and
+the rails alternate along rows and columns, so that both rails have a pad on
+that line about 22.5 um above and below the middle of each partition. The array is
+given in the table below, with the pads of row j and column i on VDD where
+i + j is even.
+
+======  =================================  ============================  ======
+Rail    Columns (x, um)                    Rows (y, um)                  Pads
+======  =================================  ============================  ======
+Both    17.064 + 22.032 i, i = 0 to 30     22.5 + 45 j, j = 0 to 5       186
+======  =================================  ============================  ======
+
+Each pad of a rail serves 2 x 22.032 x 45 = 1,983 um2, so a partition's
+105.5 mA on a rail enters through about 7.2 pads, 14.7 mA each. Spread over
+the 1.2 ohm sheet from a pad of 8 um radius to the 25 um radius of its share,
+it drops 14.7 mA x 1.2 / (2 pi) x ln(25 / 8) = 3.2 mV, or 0.46%. Below M9 the
+grid adds 0.74% to 0.78% (section 5.2), so each rail should drop about 1.2%
+to 1.3%, against the top's 2.0%.
+
+The floorplan's grid was analysed with three pad arrays, as the table below
+shows. The array of section 5.3 keeps the 192 pads of the earlier array to
+within six and takes 0.2% to 0.4% off its drop. Twice as many pads take off
+another 0.3%, which is not needed.
+
+=================================================  ==========  =======  =======
+Array                                              Pads, rail  VDD      VSS
+=================================================  ==========  =======  =======
+Earlier, each rail on 43.2 um columns and rows     96          1.52%    1.74%
+Checkerboard, 22.032 x 45 um                       93          1.28%    1.32%
+Checkerboard, 22.032 x 22.5 um                     186         1.03%    0.96%
+=================================================  ==========  =======  =======
+
+Each pad feeds every M9 strap of its rail that lies whole under it, two or
+three, at three points 6 um apart, and the sign-off configuration lists these
+points as the sources of each rail. A change to the M9 strap pitch or offset,
+or to the partitions' columns, moves them.

@@ -136,204 +136,449 @@ reason = "scan flops replace the plain ones and are stitched by placement; the R
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps on the M9 straps, 43.2 um apart on each rail, three points under
-# each 16 um pad (Helvite-IWQ timing budgets, section 5)
+# Bumps in a checkerboard of the two rails, 22.032 um apart along each row
+# and 45 um between rows, with a column on every partition's middle; each
+# 16 um pad feeds every strap of its rail beneath it at three points 6 um
+# apart (Helvite-IWQ timing budgets, section 5)
 [power]
 sources.VDD = [
-    ["M9",   8.2,  16.0], ["M9",   8.2,  22.0], ["M9",   8.2,  28.0],
-    ["M9",  51.4,  16.0], ["M9",  51.4,  22.0], ["M9",  51.4,  28.0],
-    ["M9",  94.6,  16.0], ["M9",  94.6,  22.0], ["M9",  94.6,  28.0],
-    ["M9", 137.8,  16.0], ["M9", 137.8,  22.0], ["M9", 137.8,  28.0],
-    ["M9", 181.0,  16.0], ["M9", 181.0,  22.0], ["M9", 181.0,  28.0],
-    ["M9", 224.2,  16.0], ["M9", 224.2,  22.0], ["M9", 224.2,  28.0],
-    ["M9", 267.4,  16.0], ["M9", 267.4,  22.0], ["M9", 267.4,  28.0],
-    ["M9", 310.6,  16.0], ["M9", 310.6,  22.0], ["M9", 310.6,  28.0],
-    ["M9", 353.8,  16.0], ["M9", 353.8,  22.0], ["M9", 353.8,  28.0],
-    ["M9", 397.0,  16.0], ["M9", 397.0,  22.0], ["M9", 397.0,  28.0],
-    ["M9", 440.2,  16.0], ["M9", 440.2,  22.0], ["M9", 440.2,  28.0],
-    ["M9", 483.4,  16.0], ["M9", 483.4,  22.0], ["M9", 483.4,  28.0],
-    ["M9", 526.6,  16.0], ["M9", 526.6,  22.0], ["M9", 526.6,  28.0],
-    ["M9", 569.8,  16.0], ["M9", 569.8,  22.0], ["M9", 569.8,  28.0],
-    ["M9", 613.0,  16.0], ["M9", 613.0,  22.0], ["M9", 613.0,  28.0],
-    ["M9", 656.2,  16.0], ["M9", 656.2,  22.0], ["M9", 656.2,  28.0],
-    ["M9",   8.2,  59.2], ["M9",   8.2,  65.2], ["M9",   8.2,  71.2],
-    ["M9",  51.4,  59.2], ["M9",  51.4,  65.2], ["M9",  51.4,  71.2],
-    ["M9",  94.6,  59.2], ["M9",  94.6,  65.2], ["M9",  94.6,  71.2],
-    ["M9", 137.8,  59.2], ["M9", 137.8,  65.2], ["M9", 137.8,  71.2],
-    ["M9", 181.0,  59.2], ["M9", 181.0,  65.2], ["M9", 181.0,  71.2],
-    ["M9", 224.2,  59.2], ["M9", 224.2,  65.2], ["M9", 224.2,  71.2],
-    ["M9", 267.4,  59.2], ["M9", 267.4,  65.2], ["M9", 267.4,  71.2],
-    ["M9", 310.6,  59.2], ["M9", 310.6,  65.2], ["M9", 310.6,  71.2],
-    ["M9", 353.8,  59.2], ["M9", 353.8,  65.2], ["M9", 353.8,  71.2],
-    ["M9", 397.0,  59.2], ["M9", 397.0,  65.2], ["M9", 397.0,  71.2],
-    ["M9", 440.2,  59.2], ["M9", 440.2,  65.2], ["M9", 440.2,  71.2],
-    ["M9", 483.4,  59.2], ["M9", 483.4,  65.2], ["M9", 483.4,  71.2],
-    ["M9", 526.6,  59.2], ["M9", 526.6,  65.2], ["M9", 526.6,  71.2],
-    ["M9", 569.8,  59.2], ["M9", 569.8,  65.2], ["M9", 569.8,  71.2],
-    ["M9", 613.0,  59.2], ["M9", 613.0,  65.2], ["M9", 613.0,  71.2],
-    ["M9", 656.2,  59.2], ["M9", 656.2,  65.2], ["M9", 656.2,  71.2],
-    ["M9",   8.2, 102.4], ["M9",   8.2, 108.4], ["M9",   8.2, 114.4],
-    ["M9",  51.4, 102.4], ["M9",  51.4, 108.4], ["M9",  51.4, 114.4],
-    ["M9",  94.6, 102.4], ["M9",  94.6, 108.4], ["M9",  94.6, 114.4],
-    ["M9", 137.8, 102.4], ["M9", 137.8, 108.4], ["M9", 137.8, 114.4],
-    ["M9", 181.0, 102.4], ["M9", 181.0, 108.4], ["M9", 181.0, 114.4],
-    ["M9", 224.2, 102.4], ["M9", 224.2, 108.4], ["M9", 224.2, 114.4],
-    ["M9", 267.4, 102.4], ["M9", 267.4, 108.4], ["M9", 267.4, 114.4],
-    ["M9", 310.6, 102.4], ["M9", 310.6, 108.4], ["M9", 310.6, 114.4],
-    ["M9", 353.8, 102.4], ["M9", 353.8, 108.4], ["M9", 353.8, 114.4],
-    ["M9", 397.0, 102.4], ["M9", 397.0, 108.4], ["M9", 397.0, 114.4],
-    ["M9", 440.2, 102.4], ["M9", 440.2, 108.4], ["M9", 440.2, 114.4],
-    ["M9", 483.4, 102.4], ["M9", 483.4, 108.4], ["M9", 483.4, 114.4],
-    ["M9", 526.6, 102.4], ["M9", 526.6, 108.4], ["M9", 526.6, 114.4],
-    ["M9", 569.8, 102.4], ["M9", 569.8, 108.4], ["M9", 569.8, 114.4],
-    ["M9", 613.0, 102.4], ["M9", 613.0, 108.4], ["M9", 613.0, 114.4],
-    ["M9", 656.2, 102.4], ["M9", 656.2, 108.4], ["M9", 656.2, 114.4],
-    ["M9",   8.2, 145.6], ["M9",   8.2, 151.6], ["M9",   8.2, 157.6],
-    ["M9",  51.4, 145.6], ["M9",  51.4, 151.6], ["M9",  51.4, 157.6],
-    ["M9",  94.6, 145.6], ["M9",  94.6, 151.6], ["M9",  94.6, 157.6],
-    ["M9", 137.8, 145.6], ["M9", 137.8, 151.6], ["M9", 137.8, 157.6],
-    ["M9", 181.0, 145.6], ["M9", 181.0, 151.6], ["M9", 181.0, 157.6],
-    ["M9", 224.2, 145.6], ["M9", 224.2, 151.6], ["M9", 224.2, 157.6],
-    ["M9", 267.4, 145.6], ["M9", 267.4, 151.6], ["M9", 267.4, 157.6],
-    ["M9", 310.6, 145.6], ["M9", 310.6, 151.6], ["M9", 310.6, 157.6],
-    ["M9", 353.8, 145.6], ["M9", 353.8, 151.6], ["M9", 353.8, 157.6],
-    ["M9", 397.0, 145.6], ["M9", 397.0, 151.6], ["M9", 397.0, 157.6],
-    ["M9", 440.2, 145.6], ["M9", 440.2, 151.6], ["M9", 440.2, 157.6],
-    ["M9", 483.4, 145.6], ["M9", 483.4, 151.6], ["M9", 483.4, 157.6],
-    ["M9", 526.6, 145.6], ["M9", 526.6, 151.6], ["M9", 526.6, 157.6],
-    ["M9", 569.8, 145.6], ["M9", 569.8, 151.6], ["M9", 569.8, 157.6],
-    ["M9", 613.0, 145.6], ["M9", 613.0, 151.6], ["M9", 613.0, 157.6],
-    ["M9", 656.2, 145.6], ["M9", 656.2, 151.6], ["M9", 656.2, 157.6],
-    ["M9",   8.2, 188.8], ["M9",   8.2, 194.8], ["M9",   8.2, 200.8],
-    ["M9",  51.4, 188.8], ["M9",  51.4, 194.8], ["M9",  51.4, 200.8],
-    ["M9",  94.6, 188.8], ["M9",  94.6, 194.8], ["M9",  94.6, 200.8],
-    ["M9", 137.8, 188.8], ["M9", 137.8, 194.8], ["M9", 137.8, 200.8],
-    ["M9", 181.0, 188.8], ["M9", 181.0, 194.8], ["M9", 181.0, 200.8],
-    ["M9", 224.2, 188.8], ["M9", 224.2, 194.8], ["M9", 224.2, 200.8],
-    ["M9", 267.4, 188.8], ["M9", 267.4, 194.8], ["M9", 267.4, 200.8],
-    ["M9", 310.6, 188.8], ["M9", 310.6, 194.8], ["M9", 310.6, 200.8],
-    ["M9", 353.8, 188.8], ["M9", 353.8, 194.8], ["M9", 353.8, 200.8],
-    ["M9", 397.0, 188.8], ["M9", 397.0, 194.8], ["M9", 397.0, 200.8],
-    ["M9", 440.2, 188.8], ["M9", 440.2, 194.8], ["M9", 440.2, 200.8],
-    ["M9", 483.4, 188.8], ["M9", 483.4, 194.8], ["M9", 483.4, 200.8],
-    ["M9", 526.6, 188.8], ["M9", 526.6, 194.8], ["M9", 526.6, 200.8],
-    ["M9", 569.8, 188.8], ["M9", 569.8, 194.8], ["M9", 569.8, 200.8],
-    ["M9", 613.0, 188.8], ["M9", 613.0, 194.8], ["M9", 613.0, 200.8],
-    ["M9", 656.2, 188.8], ["M9", 656.2, 194.8], ["M9", 656.2, 200.8],
-    ["M9",   8.2, 232.0], ["M9",   8.2, 238.0], ["M9",   8.2, 244.0],
-    ["M9",  51.4, 232.0], ["M9",  51.4, 238.0], ["M9",  51.4, 244.0],
-    ["M9",  94.6, 232.0], ["M9",  94.6, 238.0], ["M9",  94.6, 244.0],
-    ["M9", 137.8, 232.0], ["M9", 137.8, 238.0], ["M9", 137.8, 244.0],
-    ["M9", 181.0, 232.0], ["M9", 181.0, 238.0], ["M9", 181.0, 244.0],
-    ["M9", 224.2, 232.0], ["M9", 224.2, 238.0], ["M9", 224.2, 244.0],
-    ["M9", 267.4, 232.0], ["M9", 267.4, 238.0], ["M9", 267.4, 244.0],
-    ["M9", 310.6, 232.0], ["M9", 310.6, 238.0], ["M9", 310.6, 244.0],
-    ["M9", 353.8, 232.0], ["M9", 353.8, 238.0], ["M9", 353.8, 244.0],
-    ["M9", 397.0, 232.0], ["M9", 397.0, 238.0], ["M9", 397.0, 244.0],
-    ["M9", 440.2, 232.0], ["M9", 440.2, 238.0], ["M9", 440.2, 244.0],
-    ["M9", 483.4, 232.0], ["M9", 483.4, 238.0], ["M9", 483.4, 244.0],
-    ["M9", 526.6, 232.0], ["M9", 526.6, 238.0], ["M9", 526.6, 244.0],
-    ["M9", 569.8, 232.0], ["M9", 569.8, 238.0], ["M9", 569.8, 244.0],
-    ["M9", 613.0, 232.0], ["M9", 613.0, 238.0], ["M9", 613.0, 244.0],
-    ["M9", 656.2, 232.0], ["M9", 656.2, 238.0], ["M9", 656.2, 244.0]
+    ["M9",   16.0,   16.5], ["M9",   16.0,   22.5], ["M9",   16.0,   28.5],
+    ["M9",   22.0,   16.5], ["M9",   22.0,   22.5], ["M9",   22.0,   28.5],
+    ["M9",   58.0,   16.5], ["M9",   58.0,   22.5], ["M9",   58.0,   28.5],
+    ["M9",   64.0,   16.5], ["M9",   64.0,   22.5], ["M9",   64.0,   28.5],
+    ["M9",  100.0,   16.5], ["M9",  100.0,   22.5], ["M9",  100.0,   28.5],
+    ["M9",  106.0,   16.5], ["M9",  106.0,   22.5], ["M9",  106.0,   28.5],
+    ["M9",  112.0,   16.5], ["M9",  112.0,   22.5], ["M9",  112.0,   28.5],
+    ["M9",  148.0,   16.5], ["M9",  148.0,   22.5], ["M9",  148.0,   28.5],
+    ["M9",  154.0,   16.5], ["M9",  154.0,   22.5], ["M9",  154.0,   28.5],
+    ["M9",  190.0,   16.5], ["M9",  190.0,   22.5], ["M9",  190.0,   28.5],
+    ["M9",  196.0,   16.5], ["M9",  196.0,   22.5], ["M9",  196.0,   28.5],
+    ["M9",  232.0,   16.5], ["M9",  232.0,   22.5], ["M9",  232.0,   28.5],
+    ["M9",  238.0,   16.5], ["M9",  238.0,   22.5], ["M9",  238.0,   28.5],
+    ["M9",  244.0,   16.5], ["M9",  244.0,   22.5], ["M9",  244.0,   28.5],
+    ["M9",  280.0,   16.5], ["M9",  280.0,   22.5], ["M9",  280.0,   28.5],
+    ["M9",  286.0,   16.5], ["M9",  286.0,   22.5], ["M9",  286.0,   28.5],
+    ["M9",  322.0,   16.5], ["M9",  322.0,   22.5], ["M9",  322.0,   28.5],
+    ["M9",  328.0,   16.5], ["M9",  328.0,   22.5], ["M9",  328.0,   28.5],
+    ["M9",  364.0,   16.5], ["M9",  364.0,   22.5], ["M9",  364.0,   28.5],
+    ["M9",  370.0,   16.5], ["M9",  370.0,   22.5], ["M9",  370.0,   28.5],
+    ["M9",  376.0,   16.5], ["M9",  376.0,   22.5], ["M9",  376.0,   28.5],
+    ["M9",  412.0,   16.5], ["M9",  412.0,   22.5], ["M9",  412.0,   28.5],
+    ["M9",  418.0,   16.5], ["M9",  418.0,   22.5], ["M9",  418.0,   28.5],
+    ["M9",  454.0,   16.5], ["M9",  454.0,   22.5], ["M9",  454.0,   28.5],
+    ["M9",  460.0,   16.5], ["M9",  460.0,   22.5], ["M9",  460.0,   28.5],
+    ["M9",  496.0,   16.5], ["M9",  496.0,   22.5], ["M9",  496.0,   28.5],
+    ["M9",  502.0,   16.5], ["M9",  502.0,   22.5], ["M9",  502.0,   28.5],
+    ["M9",  508.0,   16.5], ["M9",  508.0,   22.5], ["M9",  508.0,   28.5],
+    ["M9",  544.0,   16.5], ["M9",  544.0,   22.5], ["M9",  544.0,   28.5],
+    ["M9",  550.0,   16.5], ["M9",  550.0,   22.5], ["M9",  550.0,   28.5],
+    ["M9",  586.0,   16.5], ["M9",  586.0,   22.5], ["M9",  586.0,   28.5],
+    ["M9",  592.0,   16.5], ["M9",  592.0,   22.5], ["M9",  592.0,   28.5],
+    ["M9",  628.0,   16.5], ["M9",  628.0,   22.5], ["M9",  628.0,   28.5],
+    ["M9",  634.0,   16.5], ["M9",  634.0,   22.5], ["M9",  634.0,   28.5],
+    ["M9",  640.0,   16.5], ["M9",  640.0,   22.5], ["M9",  640.0,   28.5],
+    ["M9",  676.0,   16.5], ["M9",  676.0,   22.5], ["M9",  676.0,   28.5],
+    ["M9",  682.0,   16.5], ["M9",  682.0,   22.5], ["M9",  682.0,   28.5],
+    ["M9",   34.0,   61.5], ["M9",   34.0,   67.5], ["M9",   34.0,   73.5],
+    ["M9",   40.0,   61.5], ["M9",   40.0,   67.5], ["M9",   40.0,   73.5],
+    ["M9",   46.0,   61.5], ["M9",   46.0,   67.5], ["M9",   46.0,   73.5],
+    ["M9",   82.0,   61.5], ["M9",   82.0,   67.5], ["M9",   82.0,   73.5],
+    ["M9",   88.0,   61.5], ["M9",   88.0,   67.5], ["M9",   88.0,   73.5],
+    ["M9",  124.0,   61.5], ["M9",  124.0,   67.5], ["M9",  124.0,   73.5],
+    ["M9",  130.0,   61.5], ["M9",  130.0,   67.5], ["M9",  130.0,   73.5],
+    ["M9",  166.0,   61.5], ["M9",  166.0,   67.5], ["M9",  166.0,   73.5],
+    ["M9",  172.0,   61.5], ["M9",  172.0,   67.5], ["M9",  172.0,   73.5],
+    ["M9",  178.0,   61.5], ["M9",  178.0,   67.5], ["M9",  178.0,   73.5],
+    ["M9",  214.0,   61.5], ["M9",  214.0,   67.5], ["M9",  214.0,   73.5],
+    ["M9",  220.0,   61.5], ["M9",  220.0,   67.5], ["M9",  220.0,   73.5],
+    ["M9",  256.0,   61.5], ["M9",  256.0,   67.5], ["M9",  256.0,   73.5],
+    ["M9",  262.0,   61.5], ["M9",  262.0,   67.5], ["M9",  262.0,   73.5],
+    ["M9",  298.0,   61.5], ["M9",  298.0,   67.5], ["M9",  298.0,   73.5],
+    ["M9",  304.0,   61.5], ["M9",  304.0,   67.5], ["M9",  304.0,   73.5],
+    ["M9",  310.0,   61.5], ["M9",  310.0,   67.5], ["M9",  310.0,   73.5],
+    ["M9",  346.0,   61.5], ["M9",  346.0,   67.5], ["M9",  346.0,   73.5],
+    ["M9",  352.0,   61.5], ["M9",  352.0,   67.5], ["M9",  352.0,   73.5],
+    ["M9",  388.0,   61.5], ["M9",  388.0,   67.5], ["M9",  388.0,   73.5],
+    ["M9",  394.0,   61.5], ["M9",  394.0,   67.5], ["M9",  394.0,   73.5],
+    ["M9",  430.0,   61.5], ["M9",  430.0,   67.5], ["M9",  430.0,   73.5],
+    ["M9",  436.0,   61.5], ["M9",  436.0,   67.5], ["M9",  436.0,   73.5],
+    ["M9",  442.0,   61.5], ["M9",  442.0,   67.5], ["M9",  442.0,   73.5],
+    ["M9",  478.0,   61.5], ["M9",  478.0,   67.5], ["M9",  478.0,   73.5],
+    ["M9",  484.0,   61.5], ["M9",  484.0,   67.5], ["M9",  484.0,   73.5],
+    ["M9",  520.0,   61.5], ["M9",  520.0,   67.5], ["M9",  520.0,   73.5],
+    ["M9",  526.0,   61.5], ["M9",  526.0,   67.5], ["M9",  526.0,   73.5],
+    ["M9",  562.0,   61.5], ["M9",  562.0,   67.5], ["M9",  562.0,   73.5],
+    ["M9",  568.0,   61.5], ["M9",  568.0,   67.5], ["M9",  568.0,   73.5],
+    ["M9",  574.0,   61.5], ["M9",  574.0,   67.5], ["M9",  574.0,   73.5],
+    ["M9",  610.0,   61.5], ["M9",  610.0,   67.5], ["M9",  610.0,   73.5],
+    ["M9",  616.0,   61.5], ["M9",  616.0,   67.5], ["M9",  616.0,   73.5],
+    ["M9",  652.0,   61.5], ["M9",  652.0,   67.5], ["M9",  652.0,   73.5],
+    ["M9",  658.0,   61.5], ["M9",  658.0,   67.5], ["M9",  658.0,   73.5],
+    ["M9",   16.0,  106.5], ["M9",   16.0,  112.5], ["M9",   16.0,  118.5],
+    ["M9",   22.0,  106.5], ["M9",   22.0,  112.5], ["M9",   22.0,  118.5],
+    ["M9",   58.0,  106.5], ["M9",   58.0,  112.5], ["M9",   58.0,  118.5],
+    ["M9",   64.0,  106.5], ["M9",   64.0,  112.5], ["M9",   64.0,  118.5],
+    ["M9",  100.0,  106.5], ["M9",  100.0,  112.5], ["M9",  100.0,  118.5],
+    ["M9",  106.0,  106.5], ["M9",  106.0,  112.5], ["M9",  106.0,  118.5],
+    ["M9",  112.0,  106.5], ["M9",  112.0,  112.5], ["M9",  112.0,  118.5],
+    ["M9",  148.0,  106.5], ["M9",  148.0,  112.5], ["M9",  148.0,  118.5],
+    ["M9",  154.0,  106.5], ["M9",  154.0,  112.5], ["M9",  154.0,  118.5],
+    ["M9",  190.0,  106.5], ["M9",  190.0,  112.5], ["M9",  190.0,  118.5],
+    ["M9",  196.0,  106.5], ["M9",  196.0,  112.5], ["M9",  196.0,  118.5],
+    ["M9",  232.0,  106.5], ["M9",  232.0,  112.5], ["M9",  232.0,  118.5],
+    ["M9",  238.0,  106.5], ["M9",  238.0,  112.5], ["M9",  238.0,  118.5],
+    ["M9",  244.0,  106.5], ["M9",  244.0,  112.5], ["M9",  244.0,  118.5],
+    ["M9",  280.0,  106.5], ["M9",  280.0,  112.5], ["M9",  280.0,  118.5],
+    ["M9",  286.0,  106.5], ["M9",  286.0,  112.5], ["M9",  286.0,  118.5],
+    ["M9",  322.0,  106.5], ["M9",  322.0,  112.5], ["M9",  322.0,  118.5],
+    ["M9",  328.0,  106.5], ["M9",  328.0,  112.5], ["M9",  328.0,  118.5],
+    ["M9",  364.0,  106.5], ["M9",  364.0,  112.5], ["M9",  364.0,  118.5],
+    ["M9",  370.0,  106.5], ["M9",  370.0,  112.5], ["M9",  370.0,  118.5],
+    ["M9",  376.0,  106.5], ["M9",  376.0,  112.5], ["M9",  376.0,  118.5],
+    ["M9",  412.0,  106.5], ["M9",  412.0,  112.5], ["M9",  412.0,  118.5],
+    ["M9",  418.0,  106.5], ["M9",  418.0,  112.5], ["M9",  418.0,  118.5],
+    ["M9",  454.0,  106.5], ["M9",  454.0,  112.5], ["M9",  454.0,  118.5],
+    ["M9",  460.0,  106.5], ["M9",  460.0,  112.5], ["M9",  460.0,  118.5],
+    ["M9",  496.0,  106.5], ["M9",  496.0,  112.5], ["M9",  496.0,  118.5],
+    ["M9",  502.0,  106.5], ["M9",  502.0,  112.5], ["M9",  502.0,  118.5],
+    ["M9",  508.0,  106.5], ["M9",  508.0,  112.5], ["M9",  508.0,  118.5],
+    ["M9",  544.0,  106.5], ["M9",  544.0,  112.5], ["M9",  544.0,  118.5],
+    ["M9",  550.0,  106.5], ["M9",  550.0,  112.5], ["M9",  550.0,  118.5],
+    ["M9",  586.0,  106.5], ["M9",  586.0,  112.5], ["M9",  586.0,  118.5],
+    ["M9",  592.0,  106.5], ["M9",  592.0,  112.5], ["M9",  592.0,  118.5],
+    ["M9",  628.0,  106.5], ["M9",  628.0,  112.5], ["M9",  628.0,  118.5],
+    ["M9",  634.0,  106.5], ["M9",  634.0,  112.5], ["M9",  634.0,  118.5],
+    ["M9",  640.0,  106.5], ["M9",  640.0,  112.5], ["M9",  640.0,  118.5],
+    ["M9",  676.0,  106.5], ["M9",  676.0,  112.5], ["M9",  676.0,  118.5],
+    ["M9",  682.0,  106.5], ["M9",  682.0,  112.5], ["M9",  682.0,  118.5],
+    ["M9",   34.0,  151.5], ["M9",   34.0,  157.5], ["M9",   34.0,  163.5],
+    ["M9",   40.0,  151.5], ["M9",   40.0,  157.5], ["M9",   40.0,  163.5],
+    ["M9",   46.0,  151.5], ["M9",   46.0,  157.5], ["M9",   46.0,  163.5],
+    ["M9",   82.0,  151.5], ["M9",   82.0,  157.5], ["M9",   82.0,  163.5],
+    ["M9",   88.0,  151.5], ["M9",   88.0,  157.5], ["M9",   88.0,  163.5],
+    ["M9",  124.0,  151.5], ["M9",  124.0,  157.5], ["M9",  124.0,  163.5],
+    ["M9",  130.0,  151.5], ["M9",  130.0,  157.5], ["M9",  130.0,  163.5],
+    ["M9",  166.0,  151.5], ["M9",  166.0,  157.5], ["M9",  166.0,  163.5],
+    ["M9",  172.0,  151.5], ["M9",  172.0,  157.5], ["M9",  172.0,  163.5],
+    ["M9",  178.0,  151.5], ["M9",  178.0,  157.5], ["M9",  178.0,  163.5],
+    ["M9",  214.0,  151.5], ["M9",  214.0,  157.5], ["M9",  214.0,  163.5],
+    ["M9",  220.0,  151.5], ["M9",  220.0,  157.5], ["M9",  220.0,  163.5],
+    ["M9",  256.0,  151.5], ["M9",  256.0,  157.5], ["M9",  256.0,  163.5],
+    ["M9",  262.0,  151.5], ["M9",  262.0,  157.5], ["M9",  262.0,  163.5],
+    ["M9",  298.0,  151.5], ["M9",  298.0,  157.5], ["M9",  298.0,  163.5],
+    ["M9",  304.0,  151.5], ["M9",  304.0,  157.5], ["M9",  304.0,  163.5],
+    ["M9",  310.0,  151.5], ["M9",  310.0,  157.5], ["M9",  310.0,  163.5],
+    ["M9",  346.0,  151.5], ["M9",  346.0,  157.5], ["M9",  346.0,  163.5],
+    ["M9",  352.0,  151.5], ["M9",  352.0,  157.5], ["M9",  352.0,  163.5],
+    ["M9",  388.0,  151.5], ["M9",  388.0,  157.5], ["M9",  388.0,  163.5],
+    ["M9",  394.0,  151.5], ["M9",  394.0,  157.5], ["M9",  394.0,  163.5],
+    ["M9",  430.0,  151.5], ["M9",  430.0,  157.5], ["M9",  430.0,  163.5],
+    ["M9",  436.0,  151.5], ["M9",  436.0,  157.5], ["M9",  436.0,  163.5],
+    ["M9",  442.0,  151.5], ["M9",  442.0,  157.5], ["M9",  442.0,  163.5],
+    ["M9",  478.0,  151.5], ["M9",  478.0,  157.5], ["M9",  478.0,  163.5],
+    ["M9",  484.0,  151.5], ["M9",  484.0,  157.5], ["M9",  484.0,  163.5],
+    ["M9",  520.0,  151.5], ["M9",  520.0,  157.5], ["M9",  520.0,  163.5],
+    ["M9",  526.0,  151.5], ["M9",  526.0,  157.5], ["M9",  526.0,  163.5],
+    ["M9",  562.0,  151.5], ["M9",  562.0,  157.5], ["M9",  562.0,  163.5],
+    ["M9",  568.0,  151.5], ["M9",  568.0,  157.5], ["M9",  568.0,  163.5],
+    ["M9",  574.0,  151.5], ["M9",  574.0,  157.5], ["M9",  574.0,  163.5],
+    ["M9",  610.0,  151.5], ["M9",  610.0,  157.5], ["M9",  610.0,  163.5],
+    ["M9",  616.0,  151.5], ["M9",  616.0,  157.5], ["M9",  616.0,  163.5],
+    ["M9",  652.0,  151.5], ["M9",  652.0,  157.5], ["M9",  652.0,  163.5],
+    ["M9",  658.0,  151.5], ["M9",  658.0,  157.5], ["M9",  658.0,  163.5],
+    ["M9",   16.0,  196.5], ["M9",   16.0,  202.5], ["M9",   16.0,  208.5],
+    ["M9",   22.0,  196.5], ["M9",   22.0,  202.5], ["M9",   22.0,  208.5],
+    ["M9",   58.0,  196.5], ["M9",   58.0,  202.5], ["M9",   58.0,  208.5],
+    ["M9",   64.0,  196.5], ["M9",   64.0,  202.5], ["M9",   64.0,  208.5],
+    ["M9",  100.0,  196.5], ["M9",  100.0,  202.5], ["M9",  100.0,  208.5],
+    ["M9",  106.0,  196.5], ["M9",  106.0,  202.5], ["M9",  106.0,  208.5],
+    ["M9",  112.0,  196.5], ["M9",  112.0,  202.5], ["M9",  112.0,  208.5],
+    ["M9",  148.0,  196.5], ["M9",  148.0,  202.5], ["M9",  148.0,  208.5],
+    ["M9",  154.0,  196.5], ["M9",  154.0,  202.5], ["M9",  154.0,  208.5],
+    ["M9",  190.0,  196.5], ["M9",  190.0,  202.5], ["M9",  190.0,  208.5],
+    ["M9",  196.0,  196.5], ["M9",  196.0,  202.5], ["M9",  196.0,  208.5],
+    ["M9",  232.0,  196.5], ["M9",  232.0,  202.5], ["M9",  232.0,  208.5],
+    ["M9",  238.0,  196.5], ["M9",  238.0,  202.5], ["M9",  238.0,  208.5],
+    ["M9",  244.0,  196.5], ["M9",  244.0,  202.5], ["M9",  244.0,  208.5],
+    ["M9",  280.0,  196.5], ["M9",  280.0,  202.5], ["M9",  280.0,  208.5],
+    ["M9",  286.0,  196.5], ["M9",  286.0,  202.5], ["M9",  286.0,  208.5],
+    ["M9",  322.0,  196.5], ["M9",  322.0,  202.5], ["M9",  322.0,  208.5],
+    ["M9",  328.0,  196.5], ["M9",  328.0,  202.5], ["M9",  328.0,  208.5],
+    ["M9",  364.0,  196.5], ["M9",  364.0,  202.5], ["M9",  364.0,  208.5],
+    ["M9",  370.0,  196.5], ["M9",  370.0,  202.5], ["M9",  370.0,  208.5],
+    ["M9",  376.0,  196.5], ["M9",  376.0,  202.5], ["M9",  376.0,  208.5],
+    ["M9",  412.0,  196.5], ["M9",  412.0,  202.5], ["M9",  412.0,  208.5],
+    ["M9",  418.0,  196.5], ["M9",  418.0,  202.5], ["M9",  418.0,  208.5],
+    ["M9",  454.0,  196.5], ["M9",  454.0,  202.5], ["M9",  454.0,  208.5],
+    ["M9",  460.0,  196.5], ["M9",  460.0,  202.5], ["M9",  460.0,  208.5],
+    ["M9",  496.0,  196.5], ["M9",  496.0,  202.5], ["M9",  496.0,  208.5],
+    ["M9",  502.0,  196.5], ["M9",  502.0,  202.5], ["M9",  502.0,  208.5],
+    ["M9",  508.0,  196.5], ["M9",  508.0,  202.5], ["M9",  508.0,  208.5],
+    ["M9",  544.0,  196.5], ["M9",  544.0,  202.5], ["M9",  544.0,  208.5],
+    ["M9",  550.0,  196.5], ["M9",  550.0,  202.5], ["M9",  550.0,  208.5],
+    ["M9",  586.0,  196.5], ["M9",  586.0,  202.5], ["M9",  586.0,  208.5],
+    ["M9",  592.0,  196.5], ["M9",  592.0,  202.5], ["M9",  592.0,  208.5],
+    ["M9",  628.0,  196.5], ["M9",  628.0,  202.5], ["M9",  628.0,  208.5],
+    ["M9",  634.0,  196.5], ["M9",  634.0,  202.5], ["M9",  634.0,  208.5],
+    ["M9",  640.0,  196.5], ["M9",  640.0,  202.5], ["M9",  640.0,  208.5],
+    ["M9",  676.0,  196.5], ["M9",  676.0,  202.5], ["M9",  676.0,  208.5],
+    ["M9",  682.0,  196.5], ["M9",  682.0,  202.5], ["M9",  682.0,  208.5],
+    ["M9",   34.0,  241.5], ["M9",   34.0,  247.5], ["M9",   34.0,  253.5],
+    ["M9",   40.0,  241.5], ["M9",   40.0,  247.5], ["M9",   40.0,  253.5],
+    ["M9",   46.0,  241.5], ["M9",   46.0,  247.5], ["M9",   46.0,  253.5],
+    ["M9",   82.0,  241.5], ["M9",   82.0,  247.5], ["M9",   82.0,  253.5],
+    ["M9",   88.0,  241.5], ["M9",   88.0,  247.5], ["M9",   88.0,  253.5],
+    ["M9",  124.0,  241.5], ["M9",  124.0,  247.5], ["M9",  124.0,  253.5],
+    ["M9",  130.0,  241.5], ["M9",  130.0,  247.5], ["M9",  130.0,  253.5],
+    ["M9",  166.0,  241.5], ["M9",  166.0,  247.5], ["M9",  166.0,  253.5],
+    ["M9",  172.0,  241.5], ["M9",  172.0,  247.5], ["M9",  172.0,  253.5],
+    ["M9",  178.0,  241.5], ["M9",  178.0,  247.5], ["M9",  178.0,  253.5],
+    ["M9",  214.0,  241.5], ["M9",  214.0,  247.5], ["M9",  214.0,  253.5],
+    ["M9",  220.0,  241.5], ["M9",  220.0,  247.5], ["M9",  220.0,  253.5],
+    ["M9",  256.0,  241.5], ["M9",  256.0,  247.5], ["M9",  256.0,  253.5],
+    ["M9",  262.0,  241.5], ["M9",  262.0,  247.5], ["M9",  262.0,  253.5],
+    ["M9",  298.0,  241.5], ["M9",  298.0,  247.5], ["M9",  298.0,  253.5],
+    ["M9",  304.0,  241.5], ["M9",  304.0,  247.5], ["M9",  304.0,  253.5],
+    ["M9",  310.0,  241.5], ["M9",  310.0,  247.5], ["M9",  310.0,  253.5],
+    ["M9",  346.0,  241.5], ["M9",  346.0,  247.5], ["M9",  346.0,  253.5],
+    ["M9",  352.0,  241.5], ["M9",  352.0,  247.5], ["M9",  352.0,  253.5],
+    ["M9",  388.0,  241.5], ["M9",  388.0,  247.5], ["M9",  388.0,  253.5],
+    ["M9",  394.0,  241.5], ["M9",  394.0,  247.5], ["M9",  394.0,  253.5],
+    ["M9",  430.0,  241.5], ["M9",  430.0,  247.5], ["M9",  430.0,  253.5],
+    ["M9",  436.0,  241.5], ["M9",  436.0,  247.5], ["M9",  436.0,  253.5],
+    ["M9",  442.0,  241.5], ["M9",  442.0,  247.5], ["M9",  442.0,  253.5],
+    ["M9",  478.0,  241.5], ["M9",  478.0,  247.5], ["M9",  478.0,  253.5],
+    ["M9",  484.0,  241.5], ["M9",  484.0,  247.5], ["M9",  484.0,  253.5],
+    ["M9",  520.0,  241.5], ["M9",  520.0,  247.5], ["M9",  520.0,  253.5],
+    ["M9",  526.0,  241.5], ["M9",  526.0,  247.5], ["M9",  526.0,  253.5],
+    ["M9",  562.0,  241.5], ["M9",  562.0,  247.5], ["M9",  562.0,  253.5],
+    ["M9",  568.0,  241.5], ["M9",  568.0,  247.5], ["M9",  568.0,  253.5],
+    ["M9",  574.0,  241.5], ["M9",  574.0,  247.5], ["M9",  574.0,  253.5],
+    ["M9",  610.0,  241.5], ["M9",  610.0,  247.5], ["M9",  610.0,  253.5],
+    ["M9",  616.0,  241.5], ["M9",  616.0,  247.5], ["M9",  616.0,  253.5],
+    ["M9",  652.0,  241.5], ["M9",  652.0,  247.5], ["M9",  652.0,  253.5],
+    ["M9",  658.0,  241.5], ["M9",  658.0,  247.5], ["M9",  658.0,  253.5]
 ]
 sources.VSS = [
-    ["M9",  26.6,  16.0], ["M9",  26.6,  22.0], ["M9",  26.6,  28.0],
-    ["M9",  69.8,  16.0], ["M9",  69.8,  22.0], ["M9",  69.8,  28.0],
-    ["M9", 113.0,  16.0], ["M9", 113.0,  22.0], ["M9", 113.0,  28.0],
-    ["M9", 156.2,  16.0], ["M9", 156.2,  22.0], ["M9", 156.2,  28.0],
-    ["M9", 199.4,  16.0], ["M9", 199.4,  22.0], ["M9", 199.4,  28.0],
-    ["M9", 242.6,  16.0], ["M9", 242.6,  22.0], ["M9", 242.6,  28.0],
-    ["M9", 285.8,  16.0], ["M9", 285.8,  22.0], ["M9", 285.8,  28.0],
-    ["M9", 329.0,  16.0], ["M9", 329.0,  22.0], ["M9", 329.0,  28.0],
-    ["M9", 372.2,  16.0], ["M9", 372.2,  22.0], ["M9", 372.2,  28.0],
-    ["M9", 415.4,  16.0], ["M9", 415.4,  22.0], ["M9", 415.4,  28.0],
-    ["M9", 458.6,  16.0], ["M9", 458.6,  22.0], ["M9", 458.6,  28.0],
-    ["M9", 501.8,  16.0], ["M9", 501.8,  22.0], ["M9", 501.8,  28.0],
-    ["M9", 545.0,  16.0], ["M9", 545.0,  22.0], ["M9", 545.0,  28.0],
-    ["M9", 588.2,  16.0], ["M9", 588.2,  22.0], ["M9", 588.2,  28.0],
-    ["M9", 631.4,  16.0], ["M9", 631.4,  22.0], ["M9", 631.4,  28.0],
-    ["M9", 674.6,  16.0], ["M9", 674.6,  22.0], ["M9", 674.6,  28.0],
-    ["M9",  26.6,  59.2], ["M9",  26.6,  65.2], ["M9",  26.6,  71.2],
-    ["M9",  69.8,  59.2], ["M9",  69.8,  65.2], ["M9",  69.8,  71.2],
-    ["M9", 113.0,  59.2], ["M9", 113.0,  65.2], ["M9", 113.0,  71.2],
-    ["M9", 156.2,  59.2], ["M9", 156.2,  65.2], ["M9", 156.2,  71.2],
-    ["M9", 199.4,  59.2], ["M9", 199.4,  65.2], ["M9", 199.4,  71.2],
-    ["M9", 242.6,  59.2], ["M9", 242.6,  65.2], ["M9", 242.6,  71.2],
-    ["M9", 285.8,  59.2], ["M9", 285.8,  65.2], ["M9", 285.8,  71.2],
-    ["M9", 329.0,  59.2], ["M9", 329.0,  65.2], ["M9", 329.0,  71.2],
-    ["M9", 372.2,  59.2], ["M9", 372.2,  65.2], ["M9", 372.2,  71.2],
-    ["M9", 415.4,  59.2], ["M9", 415.4,  65.2], ["M9", 415.4,  71.2],
-    ["M9", 458.6,  59.2], ["M9", 458.6,  65.2], ["M9", 458.6,  71.2],
-    ["M9", 501.8,  59.2], ["M9", 501.8,  65.2], ["M9", 501.8,  71.2],
-    ["M9", 545.0,  59.2], ["M9", 545.0,  65.2], ["M9", 545.0,  71.2],
-    ["M9", 588.2,  59.2], ["M9", 588.2,  65.2], ["M9", 588.2,  71.2],
-    ["M9", 631.4,  59.2], ["M9", 631.4,  65.2], ["M9", 631.4,  71.2],
-    ["M9", 674.6,  59.2], ["M9", 674.6,  65.2], ["M9", 674.6,  71.2],
-    ["M9",  26.6, 102.4], ["M9",  26.6, 108.4], ["M9",  26.6, 114.4],
-    ["M9",  69.8, 102.4], ["M9",  69.8, 108.4], ["M9",  69.8, 114.4],
-    ["M9", 113.0, 102.4], ["M9", 113.0, 108.4], ["M9", 113.0, 114.4],
-    ["M9", 156.2, 102.4], ["M9", 156.2, 108.4], ["M9", 156.2, 114.4],
-    ["M9", 199.4, 102.4], ["M9", 199.4, 108.4], ["M9", 199.4, 114.4],
-    ["M9", 242.6, 102.4], ["M9", 242.6, 108.4], ["M9", 242.6, 114.4],
-    ["M9", 285.8, 102.4], ["M9", 285.8, 108.4], ["M9", 285.8, 114.4],
-    ["M9", 329.0, 102.4], ["M9", 329.0, 108.4], ["M9", 329.0, 114.4],
-    ["M9", 372.2, 102.4], ["M9", 372.2, 108.4], ["M9", 372.2, 114.4],
-    ["M9", 415.4, 102.4], ["M9", 415.4, 108.4], ["M9", 415.4, 114.4],
-    ["M9", 458.6, 102.4], ["M9", 458.6, 108.4], ["M9", 458.6, 114.4],
-    ["M9", 501.8, 102.4], ["M9", 501.8, 108.4], ["M9", 501.8, 114.4],
-    ["M9", 545.0, 102.4], ["M9", 545.0, 108.4], ["M9", 545.0, 114.4],
-    ["M9", 588.2, 102.4], ["M9", 588.2, 108.4], ["M9", 588.2, 114.4],
-    ["M9", 631.4, 102.4], ["M9", 631.4, 108.4], ["M9", 631.4, 114.4],
-    ["M9", 674.6, 102.4], ["M9", 674.6, 108.4], ["M9", 674.6, 114.4],
-    ["M9",  26.6, 145.6], ["M9",  26.6, 151.6], ["M9",  26.6, 157.6],
-    ["M9",  69.8, 145.6], ["M9",  69.8, 151.6], ["M9",  69.8, 157.6],
-    ["M9", 113.0, 145.6], ["M9", 113.0, 151.6], ["M9", 113.0, 157.6],
-    ["M9", 156.2, 145.6], ["M9", 156.2, 151.6], ["M9", 156.2, 157.6],
-    ["M9", 199.4, 145.6], ["M9", 199.4, 151.6], ["M9", 199.4, 157.6],
-    ["M9", 242.6, 145.6], ["M9", 242.6, 151.6], ["M9", 242.6, 157.6],
-    ["M9", 285.8, 145.6], ["M9", 285.8, 151.6], ["M9", 285.8, 157.6],
-    ["M9", 329.0, 145.6], ["M9", 329.0, 151.6], ["M9", 329.0, 157.6],
-    ["M9", 372.2, 145.6], ["M9", 372.2, 151.6], ["M9", 372.2, 157.6],
-    ["M9", 415.4, 145.6], ["M9", 415.4, 151.6], ["M9", 415.4, 157.6],
-    ["M9", 458.6, 145.6], ["M9", 458.6, 151.6], ["M9", 458.6, 157.6],
-    ["M9", 501.8, 145.6], ["M9", 501.8, 151.6], ["M9", 501.8, 157.6],
-    ["M9", 545.0, 145.6], ["M9", 545.0, 151.6], ["M9", 545.0, 157.6],
-    ["M9", 588.2, 145.6], ["M9", 588.2, 151.6], ["M9", 588.2, 157.6],
-    ["M9", 631.4, 145.6], ["M9", 631.4, 151.6], ["M9", 631.4, 157.6],
-    ["M9", 674.6, 145.6], ["M9", 674.6, 151.6], ["M9", 674.6, 157.6],
-    ["M9",  26.6, 188.8], ["M9",  26.6, 194.8], ["M9",  26.6, 200.8],
-    ["M9",  69.8, 188.8], ["M9",  69.8, 194.8], ["M9",  69.8, 200.8],
-    ["M9", 113.0, 188.8], ["M9", 113.0, 194.8], ["M9", 113.0, 200.8],
-    ["M9", 156.2, 188.8], ["M9", 156.2, 194.8], ["M9", 156.2, 200.8],
-    ["M9", 199.4, 188.8], ["M9", 199.4, 194.8], ["M9", 199.4, 200.8],
-    ["M9", 242.6, 188.8], ["M9", 242.6, 194.8], ["M9", 242.6, 200.8],
-    ["M9", 285.8, 188.8], ["M9", 285.8, 194.8], ["M9", 285.8, 200.8],
-    ["M9", 329.0, 188.8], ["M9", 329.0, 194.8], ["M9", 329.0, 200.8],
-    ["M9", 372.2, 188.8], ["M9", 372.2, 194.8], ["M9", 372.2, 200.8],
-    ["M9", 415.4, 188.8], ["M9", 415.4, 194.8], ["M9", 415.4, 200.8],
-    ["M9", 458.6, 188.8], ["M9", 458.6, 194.8], ["M9", 458.6, 200.8],
-    ["M9", 501.8, 188.8], ["M9", 501.8, 194.8], ["M9", 501.8, 200.8],
-    ["M9", 545.0, 188.8], ["M9", 545.0, 194.8], ["M9", 545.0, 200.8],
-    ["M9", 588.2, 188.8], ["M9", 588.2, 194.8], ["M9", 588.2, 200.8],
-    ["M9", 631.4, 188.8], ["M9", 631.4, 194.8], ["M9", 631.4, 200.8],
-    ["M9", 674.6, 188.8], ["M9", 674.6, 194.8], ["M9", 674.6, 200.8],
-    ["M9",  26.6, 232.0], ["M9",  26.6, 238.0], ["M9",  26.6, 244.0],
-    ["M9",  69.8, 232.0], ["M9",  69.8, 238.0], ["M9",  69.8, 244.0],
-    ["M9", 113.0, 232.0], ["M9", 113.0, 238.0], ["M9", 113.0, 244.0],
-    ["M9", 156.2, 232.0], ["M9", 156.2, 238.0], ["M9", 156.2, 244.0],
-    ["M9", 199.4, 232.0], ["M9", 199.4, 238.0], ["M9", 199.4, 244.0],
-    ["M9", 242.6, 232.0], ["M9", 242.6, 238.0], ["M9", 242.6, 244.0],
-    ["M9", 285.8, 232.0], ["M9", 285.8, 238.0], ["M9", 285.8, 244.0],
-    ["M9", 329.0, 232.0], ["M9", 329.0, 238.0], ["M9", 329.0, 244.0],
-    ["M9", 372.2, 232.0], ["M9", 372.2, 238.0], ["M9", 372.2, 244.0],
-    ["M9", 415.4, 232.0], ["M9", 415.4, 238.0], ["M9", 415.4, 244.0],
-    ["M9", 458.6, 232.0], ["M9", 458.6, 238.0], ["M9", 458.6, 244.0],
-    ["M9", 501.8, 232.0], ["M9", 501.8, 238.0], ["M9", 501.8, 244.0],
-    ["M9", 545.0, 232.0], ["M9", 545.0, 238.0], ["M9", 545.0, 244.0],
-    ["M9", 588.2, 232.0], ["M9", 588.2, 238.0], ["M9", 588.2, 244.0],
-    ["M9", 631.4, 232.0], ["M9", 631.4, 238.0], ["M9", 631.4, 244.0],
-    ["M9", 674.6, 232.0], ["M9", 674.6, 238.0], ["M9", 674.6, 244.0]
+    ["M9",   37.0,   16.5], ["M9",   37.0,   22.5], ["M9",   37.0,   28.5],
+    ["M9",   43.0,   16.5], ["M9",   43.0,   22.5], ["M9",   43.0,   28.5],
+    ["M9",   79.0,   16.5], ["M9",   79.0,   22.5], ["M9",   79.0,   28.5],
+    ["M9",   85.0,   16.5], ["M9",   85.0,   22.5], ["M9",   85.0,   28.5],
+    ["M9",  121.0,   16.5], ["M9",  121.0,   22.5], ["M9",  121.0,   28.5],
+    ["M9",  127.0,   16.5], ["M9",  127.0,   22.5], ["M9",  127.0,   28.5],
+    ["M9",  133.0,   16.5], ["M9",  133.0,   22.5], ["M9",  133.0,   28.5],
+    ["M9",  169.0,   16.5], ["M9",  169.0,   22.5], ["M9",  169.0,   28.5],
+    ["M9",  175.0,   16.5], ["M9",  175.0,   22.5], ["M9",  175.0,   28.5],
+    ["M9",  211.0,   16.5], ["M9",  211.0,   22.5], ["M9",  211.0,   28.5],
+    ["M9",  217.0,   16.5], ["M9",  217.0,   22.5], ["M9",  217.0,   28.5],
+    ["M9",  253.0,   16.5], ["M9",  253.0,   22.5], ["M9",  253.0,   28.5],
+    ["M9",  259.0,   16.5], ["M9",  259.0,   22.5], ["M9",  259.0,   28.5],
+    ["M9",  265.0,   16.5], ["M9",  265.0,   22.5], ["M9",  265.0,   28.5],
+    ["M9",  301.0,   16.5], ["M9",  301.0,   22.5], ["M9",  301.0,   28.5],
+    ["M9",  307.0,   16.5], ["M9",  307.0,   22.5], ["M9",  307.0,   28.5],
+    ["M9",  343.0,   16.5], ["M9",  343.0,   22.5], ["M9",  343.0,   28.5],
+    ["M9",  349.0,   16.5], ["M9",  349.0,   22.5], ["M9",  349.0,   28.5],
+    ["M9",  385.0,   16.5], ["M9",  385.0,   22.5], ["M9",  385.0,   28.5],
+    ["M9",  391.0,   16.5], ["M9",  391.0,   22.5], ["M9",  391.0,   28.5],
+    ["M9",  397.0,   16.5], ["M9",  397.0,   22.5], ["M9",  397.0,   28.5],
+    ["M9",  433.0,   16.5], ["M9",  433.0,   22.5], ["M9",  433.0,   28.5],
+    ["M9",  439.0,   16.5], ["M9",  439.0,   22.5], ["M9",  439.0,   28.5],
+    ["M9",  475.0,   16.5], ["M9",  475.0,   22.5], ["M9",  475.0,   28.5],
+    ["M9",  481.0,   16.5], ["M9",  481.0,   22.5], ["M9",  481.0,   28.5],
+    ["M9",  517.0,   16.5], ["M9",  517.0,   22.5], ["M9",  517.0,   28.5],
+    ["M9",  523.0,   16.5], ["M9",  523.0,   22.5], ["M9",  523.0,   28.5],
+    ["M9",  529.0,   16.5], ["M9",  529.0,   22.5], ["M9",  529.0,   28.5],
+    ["M9",  565.0,   16.5], ["M9",  565.0,   22.5], ["M9",  565.0,   28.5],
+    ["M9",  571.0,   16.5], ["M9",  571.0,   22.5], ["M9",  571.0,   28.5],
+    ["M9",  607.0,   16.5], ["M9",  607.0,   22.5], ["M9",  607.0,   28.5],
+    ["M9",  613.0,   16.5], ["M9",  613.0,   22.5], ["M9",  613.0,   28.5],
+    ["M9",  649.0,   16.5], ["M9",  649.0,   22.5], ["M9",  649.0,   28.5],
+    ["M9",  655.0,   16.5], ["M9",  655.0,   22.5], ["M9",  655.0,   28.5],
+    ["M9",  661.0,   16.5], ["M9",  661.0,   22.5], ["M9",  661.0,   28.5],
+    ["M9",   13.0,   61.5], ["M9",   13.0,   67.5], ["M9",   13.0,   73.5],
+    ["M9",   19.0,   61.5], ["M9",   19.0,   67.5], ["M9",   19.0,   73.5],
+    ["M9",   55.0,   61.5], ["M9",   55.0,   67.5], ["M9",   55.0,   73.5],
+    ["M9",   61.0,   61.5], ["M9",   61.0,   67.5], ["M9",   61.0,   73.5],
+    ["M9",   67.0,   61.5], ["M9",   67.0,   67.5], ["M9",   67.0,   73.5],
+    ["M9",  103.0,   61.5], ["M9",  103.0,   67.5], ["M9",  103.0,   73.5],
+    ["M9",  109.0,   61.5], ["M9",  109.0,   67.5], ["M9",  109.0,   73.5],
+    ["M9",  145.0,   61.5], ["M9",  145.0,   67.5], ["M9",  145.0,   73.5],
+    ["M9",  151.0,   61.5], ["M9",  151.0,   67.5], ["M9",  151.0,   73.5],
+    ["M9",  187.0,   61.5], ["M9",  187.0,   67.5], ["M9",  187.0,   73.5],
+    ["M9",  193.0,   61.5], ["M9",  193.0,   67.5], ["M9",  193.0,   73.5],
+    ["M9",  199.0,   61.5], ["M9",  199.0,   67.5], ["M9",  199.0,   73.5],
+    ["M9",  235.0,   61.5], ["M9",  235.0,   67.5], ["M9",  235.0,   73.5],
+    ["M9",  241.0,   61.5], ["M9",  241.0,   67.5], ["M9",  241.0,   73.5],
+    ["M9",  277.0,   61.5], ["M9",  277.0,   67.5], ["M9",  277.0,   73.5],
+    ["M9",  283.0,   61.5], ["M9",  283.0,   67.5], ["M9",  283.0,   73.5],
+    ["M9",  319.0,   61.5], ["M9",  319.0,   67.5], ["M9",  319.0,   73.5],
+    ["M9",  325.0,   61.5], ["M9",  325.0,   67.5], ["M9",  325.0,   73.5],
+    ["M9",  331.0,   61.5], ["M9",  331.0,   67.5], ["M9",  331.0,   73.5],
+    ["M9",  367.0,   61.5], ["M9",  367.0,   67.5], ["M9",  367.0,   73.5],
+    ["M9",  373.0,   61.5], ["M9",  373.0,   67.5], ["M9",  373.0,   73.5],
+    ["M9",  409.0,   61.5], ["M9",  409.0,   67.5], ["M9",  409.0,   73.5],
+    ["M9",  415.0,   61.5], ["M9",  415.0,   67.5], ["M9",  415.0,   73.5],
+    ["M9",  451.0,   61.5], ["M9",  451.0,   67.5], ["M9",  451.0,   73.5],
+    ["M9",  457.0,   61.5], ["M9",  457.0,   67.5], ["M9",  457.0,   73.5],
+    ["M9",  463.0,   61.5], ["M9",  463.0,   67.5], ["M9",  463.0,   73.5],
+    ["M9",  499.0,   61.5], ["M9",  499.0,   67.5], ["M9",  499.0,   73.5],
+    ["M9",  505.0,   61.5], ["M9",  505.0,   67.5], ["M9",  505.0,   73.5],
+    ["M9",  541.0,   61.5], ["M9",  541.0,   67.5], ["M9",  541.0,   73.5],
+    ["M9",  547.0,   61.5], ["M9",  547.0,   67.5], ["M9",  547.0,   73.5],
+    ["M9",  583.0,   61.5], ["M9",  583.0,   67.5], ["M9",  583.0,   73.5],
+    ["M9",  589.0,   61.5], ["M9",  589.0,   67.5], ["M9",  589.0,   73.5],
+    ["M9",  595.0,   61.5], ["M9",  595.0,   67.5], ["M9",  595.0,   73.5],
+    ["M9",  631.0,   61.5], ["M9",  631.0,   67.5], ["M9",  631.0,   73.5],
+    ["M9",  637.0,   61.5], ["M9",  637.0,   67.5], ["M9",  637.0,   73.5],
+    ["M9",  673.0,   61.5], ["M9",  673.0,   67.5], ["M9",  673.0,   73.5],
+    ["M9",  679.0,   61.5], ["M9",  679.0,   67.5], ["M9",  679.0,   73.5],
+    ["M9",  685.0,   61.5], ["M9",  685.0,   67.5], ["M9",  685.0,   73.5],
+    ["M9",   37.0,  106.5], ["M9",   37.0,  112.5], ["M9",   37.0,  118.5],
+    ["M9",   43.0,  106.5], ["M9",   43.0,  112.5], ["M9",   43.0,  118.5],
+    ["M9",   79.0,  106.5], ["M9",   79.0,  112.5], ["M9",   79.0,  118.5],
+    ["M9",   85.0,  106.5], ["M9",   85.0,  112.5], ["M9",   85.0,  118.5],
+    ["M9",  121.0,  106.5], ["M9",  121.0,  112.5], ["M9",  121.0,  118.5],
+    ["M9",  127.0,  106.5], ["M9",  127.0,  112.5], ["M9",  127.0,  118.5],
+    ["M9",  133.0,  106.5], ["M9",  133.0,  112.5], ["M9",  133.0,  118.5],
+    ["M9",  169.0,  106.5], ["M9",  169.0,  112.5], ["M9",  169.0,  118.5],
+    ["M9",  175.0,  106.5], ["M9",  175.0,  112.5], ["M9",  175.0,  118.5],
+    ["M9",  211.0,  106.5], ["M9",  211.0,  112.5], ["M9",  211.0,  118.5],
+    ["M9",  217.0,  106.5], ["M9",  217.0,  112.5], ["M9",  217.0,  118.5],
+    ["M9",  253.0,  106.5], ["M9",  253.0,  112.5], ["M9",  253.0,  118.5],
+    ["M9",  259.0,  106.5], ["M9",  259.0,  112.5], ["M9",  259.0,  118.5],
+    ["M9",  265.0,  106.5], ["M9",  265.0,  112.5], ["M9",  265.0,  118.5],
+    ["M9",  301.0,  106.5], ["M9",  301.0,  112.5], ["M9",  301.0,  118.5],
+    ["M9",  307.0,  106.5], ["M9",  307.0,  112.5], ["M9",  307.0,  118.5],
+    ["M9",  343.0,  106.5], ["M9",  343.0,  112.5], ["M9",  343.0,  118.5],
+    ["M9",  349.0,  106.5], ["M9",  349.0,  112.5], ["M9",  349.0,  118.5],
+    ["M9",  385.0,  106.5], ["M9",  385.0,  112.5], ["M9",  385.0,  118.5],
+    ["M9",  391.0,  106.5], ["M9",  391.0,  112.5], ["M9",  391.0,  118.5],
+    ["M9",  397.0,  106.5], ["M9",  397.0,  112.5], ["M9",  397.0,  118.5],
+    ["M9",  433.0,  106.5], ["M9",  433.0,  112.5], ["M9",  433.0,  118.5],
+    ["M9",  439.0,  106.5], ["M9",  439.0,  112.5], ["M9",  439.0,  118.5],
+    ["M9",  475.0,  106.5], ["M9",  475.0,  112.5], ["M9",  475.0,  118.5],
+    ["M9",  481.0,  106.5], ["M9",  481.0,  112.5], ["M9",  481.0,  118.5],
+    ["M9",  517.0,  106.5], ["M9",  517.0,  112.5], ["M9",  517.0,  118.5],
+    ["M9",  523.0,  106.5], ["M9",  523.0,  112.5], ["M9",  523.0,  118.5],
+    ["M9",  529.0,  106.5], ["M9",  529.0,  112.5], ["M9",  529.0,  118.5],
+    ["M9",  565.0,  106.5], ["M9",  565.0,  112.5], ["M9",  565.0,  118.5],
+    ["M9",  571.0,  106.5], ["M9",  571.0,  112.5], ["M9",  571.0,  118.5],
+    ["M9",  607.0,  106.5], ["M9",  607.0,  112.5], ["M9",  607.0,  118.5],
+    ["M9",  613.0,  106.5], ["M9",  613.0,  112.5], ["M9",  613.0,  118.5],
+    ["M9",  649.0,  106.5], ["M9",  649.0,  112.5], ["M9",  649.0,  118.5],
+    ["M9",  655.0,  106.5], ["M9",  655.0,  112.5], ["M9",  655.0,  118.5],
+    ["M9",  661.0,  106.5], ["M9",  661.0,  112.5], ["M9",  661.0,  118.5],
+    ["M9",   13.0,  151.5], ["M9",   13.0,  157.5], ["M9",   13.0,  163.5],
+    ["M9",   19.0,  151.5], ["M9",   19.0,  157.5], ["M9",   19.0,  163.5],
+    ["M9",   55.0,  151.5], ["M9",   55.0,  157.5], ["M9",   55.0,  163.5],
+    ["M9",   61.0,  151.5], ["M9",   61.0,  157.5], ["M9",   61.0,  163.5],
+    ["M9",   67.0,  151.5], ["M9",   67.0,  157.5], ["M9",   67.0,  163.5],
+    ["M9",  103.0,  151.5], ["M9",  103.0,  157.5], ["M9",  103.0,  163.5],
+    ["M9",  109.0,  151.5], ["M9",  109.0,  157.5], ["M9",  109.0,  163.5],
+    ["M9",  145.0,  151.5], ["M9",  145.0,  157.5], ["M9",  145.0,  163.5],
+    ["M9",  151.0,  151.5], ["M9",  151.0,  157.5], ["M9",  151.0,  163.5],
+    ["M9",  187.0,  151.5], ["M9",  187.0,  157.5], ["M9",  187.0,  163.5],
+    ["M9",  193.0,  151.5], ["M9",  193.0,  157.5], ["M9",  193.0,  163.5],
+    ["M9",  199.0,  151.5], ["M9",  199.0,  157.5], ["M9",  199.0,  163.5],
+    ["M9",  235.0,  151.5], ["M9",  235.0,  157.5], ["M9",  235.0,  163.5],
+    ["M9",  241.0,  151.5], ["M9",  241.0,  157.5], ["M9",  241.0,  163.5],
+    ["M9",  277.0,  151.5], ["M9",  277.0,  157.5], ["M9",  277.0,  163.5],
+    ["M9",  283.0,  151.5], ["M9",  283.0,  157.5], ["M9",  283.0,  163.5],
+    ["M9",  319.0,  151.5], ["M9",  319.0,  157.5], ["M9",  319.0,  163.5],
+    ["M9",  325.0,  151.5], ["M9",  325.0,  157.5], ["M9",  325.0,  163.5],
+    ["M9",  331.0,  151.5], ["M9",  331.0,  157.5], ["M9",  331.0,  163.5],
+    ["M9",  367.0,  151.5], ["M9",  367.0,  157.5], ["M9",  367.0,  163.5],
+    ["M9",  373.0,  151.5], ["M9",  373.0,  157.5], ["M9",  373.0,  163.5],
+    ["M9",  409.0,  151.5], ["M9",  409.0,  157.5], ["M9",  409.0,  163.5],
+    ["M9",  415.0,  151.5], ["M9",  415.0,  157.5], ["M9",  415.0,  163.5],
+    ["M9",  451.0,  151.5], ["M9",  451.0,  157.5], ["M9",  451.0,  163.5],
+    ["M9",  457.0,  151.5], ["M9",  457.0,  157.5], ["M9",  457.0,  163.5],
+    ["M9",  463.0,  151.5], ["M9",  463.0,  157.5], ["M9",  463.0,  163.5],
+    ["M9",  499.0,  151.5], ["M9",  499.0,  157.5], ["M9",  499.0,  163.5],
+    ["M9",  505.0,  151.5], ["M9",  505.0,  157.5], ["M9",  505.0,  163.5],
+    ["M9",  541.0,  151.5], ["M9",  541.0,  157.5], ["M9",  541.0,  163.5],
+    ["M9",  547.0,  151.5], ["M9",  547.0,  157.5], ["M9",  547.0,  163.5],
+    ["M9",  583.0,  151.5], ["M9",  583.0,  157.5], ["M9",  583.0,  163.5],
+    ["M9",  589.0,  151.5], ["M9",  589.0,  157.5], ["M9",  589.0,  163.5],
+    ["M9",  595.0,  151.5], ["M9",  595.0,  157.5], ["M9",  595.0,  163.5],
+    ["M9",  631.0,  151.5], ["M9",  631.0,  157.5], ["M9",  631.0,  163.5],
+    ["M9",  637.0,  151.5], ["M9",  637.0,  157.5], ["M9",  637.0,  163.5],
+    ["M9",  673.0,  151.5], ["M9",  673.0,  157.5], ["M9",  673.0,  163.5],
+    ["M9",  679.0,  151.5], ["M9",  679.0,  157.5], ["M9",  679.0,  163.5],
+    ["M9",  685.0,  151.5], ["M9",  685.0,  157.5], ["M9",  685.0,  163.5],
+    ["M9",   37.0,  196.5], ["M9",   37.0,  202.5], ["M9",   37.0,  208.5],
+    ["M9",   43.0,  196.5], ["M9",   43.0,  202.5], ["M9",   43.0,  208.5],
+    ["M9",   79.0,  196.5], ["M9",   79.0,  202.5], ["M9",   79.0,  208.5],
+    ["M9",   85.0,  196.5], ["M9",   85.0,  202.5], ["M9",   85.0,  208.5],
+    ["M9",  121.0,  196.5], ["M9",  121.0,  202.5], ["M9",  121.0,  208.5],
+    ["M9",  127.0,  196.5], ["M9",  127.0,  202.5], ["M9",  127.0,  208.5],
+    ["M9",  133.0,  196.5], ["M9",  133.0,  202.5], ["M9",  133.0,  208.5],
+    ["M9",  169.0,  196.5], ["M9",  169.0,  202.5], ["M9",  169.0,  208.5],
+    ["M9",  175.0,  196.5], ["M9",  175.0,  202.5], ["M9",  175.0,  208.5],
+    ["M9",  211.0,  196.5], ["M9",  211.0,  202.5], ["M9",  211.0,  208.5],
+    ["M9",  217.0,  196.5], ["M9",  217.0,  202.5], ["M9",  217.0,  208.5],
+    ["M9",  253.0,  196.5], ["M9",  253.0,  202.5], ["M9",  253.0,  208.5],
+    ["M9",  259.0,  196.5], ["M9",  259.0,  202.5], ["M9",  259.0,  208.5],
+    ["M9",  265.0,  196.5], ["M9",  265.0,  202.5], ["M9",  265.0,  208.5],
+    ["M9",  301.0,  196.5], ["M9",  301.0,  202.5], ["M9",  301.0,  208.5],
+    ["M9",  307.0,  196.5], ["M9",  307.0,  202.5], ["M9",  307.0,  208.5],
+    ["M9",  343.0,  196.5], ["M9",  343.0,  202.5], ["M9",  343.0,  208.5],
+    ["M9",  349.0,  196.5], ["M9",  349.0,  202.5], ["M9",  349.0,  208.5],
+    ["M9",  385.0,  196.5], ["M9",  385.0,  202.5], ["M9",  385.0,  208.5],
+    ["M9",  391.0,  196.5], ["M9",  391.0,  202.5], ["M9",  391.0,  208.5],
+    ["M9",  397.0,  196.5], ["M9",  397.0,  202.5], ["M9",  397.0,  208.5],
+    ["M9",  433.0,  196.5], ["M9",  433.0,  202.5], ["M9",  433.0,  208.5],
+    ["M9",  439.0,  196.5], ["M9",  439.0,  202.5], ["M9",  439.0,  208.5],
+    ["M9",  475.0,  196.5], ["M9",  475.0,  202.5], ["M9",  475.0,  208.5],
+    ["M9",  481.0,  196.5], ["M9",  481.0,  202.5], ["M9",  481.0,  208.5],
+    ["M9",  517.0,  196.5], ["M9",  517.0,  202.5], ["M9",  517.0,  208.5],
+    ["M9",  523.0,  196.5], ["M9",  523.0,  202.5], ["M9",  523.0,  208.5],
+    ["M9",  529.0,  196.5], ["M9",  529.0,  202.5], ["M9",  529.0,  208.5],
+    ["M9",  565.0,  196.5], ["M9",  565.0,  202.5], ["M9",  565.0,  208.5],
+    ["M9",  571.0,  196.5], ["M9",  571.0,  202.5], ["M9",  571.0,  208.5],
+    ["M9",  607.0,  196.5], ["M9",  607.0,  202.5], ["M9",  607.0,  208.5],
+    ["M9",  613.0,  196.5], ["M9",  613.0,  202.5], ["M9",  613.0,  208.5],
+    ["M9",  649.0,  196.5], ["M9",  649.0,  202.5], ["M9",  649.0,  208.5],
+    ["M9",  655.0,  196.5], ["M9",  655.0,  202.5], ["M9",  655.0,  208.5],
+    ["M9",  661.0,  196.5], ["M9",  661.0,  202.5], ["M9",  661.0,  208.5],
+    ["M9",   13.0,  241.5], ["M9",   13.0,  247.5], ["M9",   13.0,  253.5],
+    ["M9",   19.0,  241.5], ["M9",   19.0,  247.5], ["M9",   19.0,  253.5],
+    ["M9",   55.0,  241.5], ["M9",   55.0,  247.5], ["M9",   55.0,  253.5],
+    ["M9",   61.0,  241.5], ["M9",   61.0,  247.5], ["M9",   61.0,  253.5],
+    ["M9",   67.0,  241.5], ["M9",   67.0,  247.5], ["M9",   67.0,  253.5],
+    ["M9",  103.0,  241.5], ["M9",  103.0,  247.5], ["M9",  103.0,  253.5],
+    ["M9",  109.0,  241.5], ["M9",  109.0,  247.5], ["M9",  109.0,  253.5],
+    ["M9",  145.0,  241.5], ["M9",  145.0,  247.5], ["M9",  145.0,  253.5],
+    ["M9",  151.0,  241.5], ["M9",  151.0,  247.5], ["M9",  151.0,  253.5],
+    ["M9",  187.0,  241.5], ["M9",  187.0,  247.5], ["M9",  187.0,  253.5],
+    ["M9",  193.0,  241.5], ["M9",  193.0,  247.5], ["M9",  193.0,  253.5],
+    ["M9",  199.0,  241.5], ["M9",  199.0,  247.5], ["M9",  199.0,  253.5],
+    ["M9",  235.0,  241.5], ["M9",  235.0,  247.5], ["M9",  235.0,  253.5],
+    ["M9",  241.0,  241.5], ["M9",  241.0,  247.5], ["M9",  241.0,  253.5],
+    ["M9",  277.0,  241.5], ["M9",  277.0,  247.5], ["M9",  277.0,  253.5],
+    ["M9",  283.0,  241.5], ["M9",  283.0,  247.5], ["M9",  283.0,  253.5],
+    ["M9",  319.0,  241.5], ["M9",  319.0,  247.5], ["M9",  319.0,  253.5],
+    ["M9",  325.0,  241.5], ["M9",  325.0,  247.5], ["M9",  325.0,  253.5],
+    ["M9",  331.0,  241.5], ["M9",  331.0,  247.5], ["M9",  331.0,  253.5],
+    ["M9",  367.0,  241.5], ["M9",  367.0,  247.5], ["M9",  367.0,  253.5],
+    ["M9",  373.0,  241.5], ["M9",  373.0,  247.5], ["M9",  373.0,  253.5],
+    ["M9",  409.0,  241.5], ["M9",  409.0,  247.5], ["M9",  409.0,  253.5],
+    ["M9",  415.0,  241.5], ["M9",  415.0,  247.5], ["M9",  415.0,  253.5],
+    ["M9",  451.0,  241.5], ["M9",  451.0,  247.5], ["M9",  451.0,  253.5],
+    ["M9",  457.0,  241.5], ["M9",  457.0,  247.5], ["M9",  457.0,  253.5],
+    ["M9",  463.0,  241.5], ["M9",  463.0,  247.5], ["M9",  463.0,  253.5],
+    ["M9",  499.0,  241.5], ["M9",  499.0,  247.5], ["M9",  499.0,  253.5],
+    ["M9",  505.0,  241.5], ["M9",  505.0,  247.5], ["M9",  505.0,  253.5],
+    ["M9",  541.0,  241.5], ["M9",  541.0,  247.5], ["M9",  541.0,  253.5],
+    ["M9",  547.0,  241.5], ["M9",  547.0,  247.5], ["M9",  547.0,  253.5],
+    ["M9",  583.0,  241.5], ["M9",  583.0,  247.5], ["M9",  583.0,  253.5],
+    ["M9",  589.0,  241.5], ["M9",  589.0,  247.5], ["M9",  589.0,  253.5],
+    ["M9",  595.0,  241.5], ["M9",  595.0,  247.5], ["M9",  595.0,  253.5],
+    ["M9",  631.0,  241.5], ["M9",  631.0,  247.5], ["M9",  631.0,  253.5],
+    ["M9",  637.0,  241.5], ["M9",  637.0,  247.5], ["M9",  637.0,  253.5],
+    ["M9",  673.0,  241.5], ["M9",  673.0,  247.5], ["M9",  673.0,  253.5],
+    ["M9",  679.0,  241.5], ["M9",  679.0,  247.5], ["M9",  679.0,  253.5],
+    ["M9",  685.0,  241.5], ["M9",  685.0,  247.5], ["M9",  685.0,  253.5]
 ]
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,7 @@ def read_lef_macro(path, name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "nets": defaultdict(list),
-              "special": [], "wired_layers": Counter()}
+              "special": [], "wired_layers": Counter(), "wires": []}
     section = None
     statement = []
     for line in open(path):
@@ -105,6 +105,7 @@ def parse_statement(design, section, text):
             design["nets"][name].append((inst.replace("\\", ""), pin.replace("\\", "")))
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", text):
             design["wired_layers"][layer] += 1
+        design["wires"].extend((name, layer, box) for layer, box in route_boxes(text, dbu))
     elif section == "SPECIALNETS":
         for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)+)", text):
             coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)", points)
@@ -118,6 +119,46 @@ def parse_statement(design, section, text):
             else:
                 box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
             design["special"].append((layer, tuple(v / dbu for v in box)))
+
+
+def route_boxes(text, dbu):
+    """Layer and box of each wire segment, patch and via of a net's routing"""
+    boxes = []
+    for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+        tokens = re.findall(r"\(|\)|[^\s()]+", part)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        point = None
+        previous_token = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("+", ";"):
+                break
+            if token == "(":
+                values = []
+                index += 1
+                while tokens[index] != ")":
+                    values.append(tokens[index])
+                    index += 1
+                if len(values) == 4 and point is not None:
+                    dx1, dy1, dx2, dy2 = (float(v) / dbu for v in values)
+                    boxes.append((layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
+                elif len(values) >= 2:
+                    x = point[0] if values[0] == "*" else float(values[0]) / dbu
+                    y = point[1] if values[1] == "*" else float(values[1]) / dbu
+                    if point is not None and previous_token != "RECT":
+                        boxes.append((layer, (min(point[0], x), min(point[1], y), max(point[0], x), max(point[1], y))))
+                    point = (x, y)
+            elif token in ("RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE"):
+                if token in ("MASK", "TAPERRULE", "STYLE"):
+                    index += 1
+            elif point is not None and not re.match(r"^-?\d", token):
+                boxes.append((token, (point[0], point[1], point[0], point[1])))
+            previous_token = token
+            index += 1
+    return boxes
 
 
 # ----------------------------------------------------------------------------
@@ -216,6 +257,15 @@ def main():
     report.check(not missing, f"routing blockages on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]} over the keep-out (missing {missing})")
     crossing = Counter(layer for layer, box in design["special"] if layer in KEEPOUT_LAYERS and overlaps(box, keepout))
     report.check(not crossing, f"no supply wire below M8 in the keep-out ({dict(crossing)})")
+    signal_crossing = Counter()
+    for net, layer, box in design["wires"]:
+        if layer in KEEPOUT_LAYERS or not layer.startswith("M"):
+            touches = (box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3])
+            if touches:
+                signal_crossing[layer] += 1
+    if design["wires"]:
+        report.check(not signal_crossing,
+                     f"no signal wire or via in the keep-out ({len(design['wires'])} pieces read, {dict(signal_crossing)} inside)")
     inside = []
     for name, (master, status, x, y, orient) in design["components"].items():
         if master != "iwq_part" and keepout[0] <= x < keepout[2] and keepout[1] <= y < keepout[3]:
@@ -276,11 +326,41 @@ def main():
     report.check(paired > 0 and not crooked,
                  f"{paired} ports straight over the partitions' pins ({len(crooked)} off{', such as ' + crooked[0] if crooked else ''})")
 
-    # Top's own scan chains, through any repair buffers
     pins_of = defaultdict(dict)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             pins_of[inst][pin] = net
+
+    # A buffer in the edge strip between each of those ports and its pin
+    if any(master.startswith("BUF") for master, *rest in design["components"].values()):
+        unbuffered = []
+        astray = []
+        buffered = 0
+        direct = 0
+        for port, (layer, rect, use) in design["pins"].items():
+            target = partition_pin(port)
+            if target is None or rect is None:
+                continue
+            buffer, reached = port_buffer(design, pins_of, port, target)
+            if buffer is None:
+                unbuffered.append(port)
+                continue
+            buffered += 1
+            if not reached:
+                continue
+            direct += 1
+            master, status, x, y, orient = design["components"][buffer]
+            inst = partitions[target[0]]
+            north = inst[3] > die_height / 2
+            in_strip = y >= inst[3] + part_height if north else y < inst[3]
+            if not in_strip or abs(x - (rect[0] + rect[2]) / 2) > 2.0:
+                astray.append(buffer)
+        report.check(buffered > 0 and not unbuffered,
+                     f"{buffered} ports over the partitions meet a buffer first ({len(unbuffered)} without{', such as ' + unbuffered[0] if unbuffered else ''})")
+        report.check(direct > 0 and not astray,
+                     f"{direct} of them reach their pin through buffers alone, each in the edge strip within 2 um of its port ({len(astray)} not{', such as ' + astray[0] if astray else ''})")
+
+    # Top's own scan chains, through any repair buffers
     for chain in range(32, 36):
         length, ending = trace_chain(design, pins_of, chain)
         report.check(ending == f"scan_out[{chain}]" and length > 0,
@@ -317,6 +397,28 @@ def scan_loads(design, pins_of, net, seen):
         elif re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
             found.extend(scan_loads(design, pins_of, pins_of[inst].get("Y"), seen))
     return found
+
+
+def port_buffer(design, pins_of, port, target):
+    """The buffer next to a port, and whether the partition pin lies behind it"""
+    net = pins_of["PIN"].get(port)
+    cells = [(inst, pin) for inst, pin in design["nets"].get(net, []) if inst != "PIN"]
+    if len(cells) != 1 or not re.match(r"(BUF|HB)", design["components"].get(cells[0][0], ("",))[0]):
+        return None, False
+    buffer = cells[0][0]
+    seen = set()
+    inst = buffer
+    while inst not in seen:
+        seen.add(inst)
+        other = pins_of[inst].get("Y" if cells[0][1] == "A" else "A")
+        connections = [c for c in design["nets"].get(other, []) if c[0] != inst]
+        if tuple(target) in connections:
+            return buffer, True
+        chained = [c for c in connections if re.match(r"(BUF|HB)", design["components"].get(c[0], ("",))[0])]
+        if len(connections) != 1 or not chained:
+            return buffer, False
+        inst = chained[0][0]
+    return buffer, False
 
 
 def trace_chain(design, pins_of, chain):

@@ -40,7 +40,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two rows of four partitions around a 95 um spine, 1.08 um in from the
+# Two rows of four partitions around a 95 um spine, 2.16 um in from the
 # north and south edges. Core and die are the same rectangle.
 export DIE_AREA              = $(shell python3 $(HELVITE_TOP_DIR)die_area.py $(ADDITIONAL_LEFS))
 export CORE_AREA             = $(DIE_AREA)
@@ -53,6 +53,10 @@ export POST_FLOORPLAN_TCL    = $(HELVITE_TOP_DIR)../common/scan_swap.tcl
 # A halo wider than half a channel leaves no rows in the channels
 export MACRO_ROWS_HALO_X     = 5
 export MACRO_ROWS_HALO_Y     = 1.08
+
+# The halo also takes the edge strips' rows, which the port buffers need
+export TAPCELL_TCL           = $(HELVITE_TOP_DIR)tapcell.tcl
+export POST_TAPCELL_TCL      = $(HELVITE_TOP_DIR)port_buffers.tcl
 
 export PDN_TCL               = $(HELVITE_TOP_DIR)pdn.tcl
 
@@ -68,9 +72,9 @@ export PLACE_DENSITY                    = 0.60
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 
-# Every port gets a buffer but those that run straight to the partition pin
-# beneath them, whose nets pins.tcl marks don't-touch: no row stands between
-# those pins. With none at all, sign-off found 5,192 ports without a buffer.
+# The ports over the partition pins already have their buffers in the edge
+# strips, on don't-touch nets; the placer buffers every other port. With
+# none at all, sign-off found 5,192 ports without a buffer.
 export DONT_BUFFER_PORTS                = 0
 
 # Stop registers held at the edges, then chains 32 to 35 ordered by a first
@@ -99,8 +103,9 @@ export POST_CTS_TCL = $(HELVITE_TOP_DIR)clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The partitions' clock arcs carry their own insertion delay, which the
-# tree builder balances against the top's registers
-export CTS_ARGS = -repair_clock_nets -max_skew 30 \
+# tree builder balances against the top's registers. TREE_ARGS brings the
+# tree builder's own skew bound from the make include.
+export CTS_ARGS = -repair_clock_nets $(TREE_ARGS) \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
@@ -110,7 +115,9 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 \
 # The placer keeps the platform's estimate; routing takes its own reserve
 export PRE_GLOBAL_ROUTE_TCL = $(HELVITE_TOP_DIR)global_route.tcl
 
-export PRE_FINAL_REPORT_TCL = $(HELVITE_TOP_DIR)layer_rc.tcl
+# The final database drops the stop register regions, and M8 and M9 get
+# their resistance
+export PRE_FINAL_REPORT_TCL = $(HELVITE_TOP_DIR)final_report.tcl
 
 # The partitions' GDS holds the register files as empty cells
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/iwq_part.gds

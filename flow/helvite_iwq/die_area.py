@@ -13,10 +13,10 @@ ROW_HEIGHT   = 0.270
 COLUMN_GRID  = 0.432
 CHANNEL_MAX  = 10.0
 SPINE_HEIGHT = 95.0
-# Strip between each row of partitions and its die edge, four rows high. The
-# partitions' outer pins, rp_ready among them, are reached through it, since
-# their abstract covers M1 to M6; the macro halo leaves it without rows.
-EDGE_BAND    = 1.08
+# Strip between each row of partitions and its die edge, eight rows high. It
+# holds the port buffers in the four rows that clear both the partition's
+# obstruction and the ports' M5 pins at the die edge (tapcell.tcl).
+EDGE_BAND    = 2.16
 
 
 def partition_size(lef_path):

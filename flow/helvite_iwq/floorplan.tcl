@@ -25,8 +25,9 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 set column_grid  0.432
 set column_pitch [expr {floor(($die_width - $part_width) / 3.0 / $column_grid + 1e-9) * $column_grid}]
 
-# The rows stand 1.08 um (four rows) in from the north and south edges
-set edge_band    1.08
+# The rows stand 2.16 um (eight rows) in from the north and south edges,
+# the strips that hold the port buffers
+set edge_band    2.16
 set north_y      [expr {$die_height - $part_height - $edge_band}]
 
 # Ports 0 to 3 north with ingress up, 4 to 7 mirrored south with ingress down

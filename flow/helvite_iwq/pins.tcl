@@ -50,13 +50,6 @@ foreach bterm [$block getBTerms] {
     set y     [expr {$north ? $die_height - 0.25 : 0.25}]
     place_pin -pin_name $port -layer [$layer getName] -location [list $x $y] -pin_size {0.024 0.5}
     lappend placed $port
-
-    # A port wired straight to the pin beneath it gets no buffer: there are
-    # no rows over the partition, and a cell in the spine would double back
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        $net setDoNotTouch 1
-    }
 }
 utl::info FLW 911 "Placed [llength $placed] ports over partition pins."
 
