@@ -36,7 +36,7 @@ TOP_ORFS_MAKE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
                     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
                     SDC_FILE=$(TOP_SDC) CONSTRAINTS_SDC=$(TOP_SDC) VERILOG_FILES=$(TOP_NETLIST) \
-                    PARTITION_VIEWS=$(PART_VIEWS) \
+                    PARTITION_VIEWS=$(PART_VIEWS) TREE_ARGS="$(helvite_iwq_TREE_ARGS)" \
                     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: TOP_FORCE
@@ -102,7 +102,8 @@ $(eval $(call top_stage,2_1_floorplan,1_synth,\
     $(TOP_ORFS_MAKE) do-2_1_floorplan))
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan,,,\
     $(TOP_ORFS_MAKE) do-2_2_floorplan_macro))
-$(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,,,\
+$(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,\
+    $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/port_buffers.tcl,TAPCELL_TCL POST_TAPCELL_TCL,\
     $(TOP_ORFS_MAKE) do-2_3_floorplan_tapcell))
 $(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(TOP_FLOW)/pdn.tcl,PDN_TCL,\
     $(TOP_ORFS_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
@@ -132,7 +133,7 @@ $(eval $(call top_stage,3_6_place_repair_timing,3_5_place_dp,$(TOP_COMMON)/dont_
 # ----------------------------------------------------------------------------
 
 $(eval $(call top_stage,4_1_cts,3_6_place_repair_timing,\
-    $(TOP_FLOW)/clock_tree_pre.tcl $(TOP_FLOW)/clock_tree_post.tcl,\
+    $(TOP_FLOW)/clock_tree_pre.tcl $(TOP_FLOW)/clock_tree_post.tcl $(TOP_ROOT)/tools/tree.mk,\
     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT PRE_CTS_TCL POST_CTS_TCL \
     SKIP_CTS_REPAIR_TIMING CTS_ARGS,\
     $(TOP_ORFS_MAKE) do-4_1_cts do-4_cts))
@@ -144,11 +145,14 @@ $(eval $(call top_stage,5_2_route,5_1_grt,,,\
 $(eval $(call top_stage,5_3_fillcell,5_2_route,,,\
     $(TOP_ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc))
 
-# Final database, extraction and report, then the merge with the
+# Final database, extraction and report, the DEF again with the keep-out's
+# routing obstructions, which the report deletes, then the merge with the
 # partitions' GDS
-$(eval $(call top_stage,6_final,5_3_fillcell,$(TOP_FLOW)/layer_rc.tcl $(PART_VIEWS)/iwq_part.gds,\
+$(eval $(call top_stage,6_final,5_3_fillcell,$(TOP_FLOW)/final_report.tcl $(TOP_FLOW)/layer_rc.tcl \
+    $(TOP_FLOW)/final_def.tcl $(PART_VIEWS)/iwq_part.gds,\
     PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY,\
     $(TOP_ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+    $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/final_def.tcl RUN_LOG_NAME_STEM=6_final_def && \
     $(TOP_ORFS_MAKE) do-gds))
 
 # The names that signoff/helvite_iwq.toml reads
