@@ -220,9 +220,14 @@ def clock(args):
                 continue
             text = open(path).read()
             for label, key in (("registers", "registers"), ("macro pins", "macro")):
-                match = re.search(rf"^\s+{label}\s+(\d+) pins\s+min\s+([\d.-]+)\s+max\s+([\d.-]+)\s+mean\s+([\d.-]+)\s+skew\s+([\d.-]+) ps", text, re.M)
+                # The top's report names the clock ahead of its registers
+                match = re.search(rf"^\s+(?:core_clk\s+)?{label}\s+(\d+) pins\s+min\s+([\d.-]+)\s+max\s+([\d.-]+)\s+mean\s+([\d.-]+)\s+skew\s+([\d.-]+) ps", text, re.M)
                 if not match:
                     if key == "macro" and re.search(r"^\s+macro pins\s+none", text, re.M):
+                        continue
+                    partitions = re.search(r"^\s+partitions' latest registers ([+-][\d.]+) to ([+-][\d.]+) ps from the top's core_clk mean", text, re.M)
+                    if key == "macro" and level == "helvite_iwq" and partitions:
+                        print(f"{level}_partition_latest_ps_{corner} {partitions.group(1)} to {partitions.group(2)} from the mean")
                         continue
                     print(f"{level}_clock_{corner} unparsed ({label} line missing in {path})")
                     ok = False
