@@ -95,9 +95,11 @@ block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
 =======
 
 The block has one supply, VDD and VSS. It is fed from a bump array on M9, whose
-points are listed in the top's sign-off configuration, one every 43.2 um on
-every other M9 strap of each rail (Helvite-IWQ timing budgets, section 5). The top's mesh is on M8
-and M9 and reaches each partition's M6 supply pins through M7.
+points are listed in the top's sign-off configuration: 16 um pads of the two
+rails in a checkerboard, 22.032 um apart along each row and 45 um between
+rows, with a column on every partition's middle (Helvite-IWQ timing budgets,
+section 5). The top's mesh is on M8 and M9 and reaches each partition's M6
+supply pins through M7 straps every 1.232 um over the partitions.
 
 The static IR-drop limit is 3% a rail inside the block, measured from the bump
 points. It is divided as 1.0% inside each partition and 2.0% in the top, because
@@ -109,11 +111,11 @@ not yet measured.
 =============================
 
 A keep-out of 25 x 25 um is reserved for the I/O die's process and thermal
-monitor. In the routed block (run helvite_iwq_route_04) it spans 219.196 to
-244.196 um in x and 121.420 to 146.420 um in y from the block's south-west
+monitor. In the routed block (run helvite_iwq_route_08) it spans 219.196 to
+244.196 um in x and 122.500 to 147.500 um in y from the block's south-west
 corner, one third of the width in from the west edge and in the middle of the
-spine. The
-block places no cell there and no wire on M1 to M7. Only the M8 and M9 power
+spine. The block places no cell there and no wire on M1 to M7, and its final
+DEF keeps the routing obstructions on those layers. Only the M8 and M9 power
 grid crosses it.
 
 The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the
@@ -142,7 +144,9 @@ Both levels are routed, and ``make`` writes their hand-off views into
 ``build/iwq_part/final`` and ``build/helvite_iwq/final``: the DEF, database,
 GDS, final netlist, SPEF and SDC, and for the partition its LEF abstract and
 slow, typical and fast Liberty views. The partition passes its whole sign-off
-run (run iwq_part_signoff_01, run 02). The top's sign-off is incomplete and
-the B0 ECO has not started, so neither revision is signed off; the open items
-stand in the sign-off pending list with their figures. The block die of this
-revision is 695.088 x 267.840 um.
+run (run iwq_part_signoff_02). The top passes every check of its sign-off run
+but ``drc``, which was not run on its final layout, and the B0 ECO has not
+started, so neither revision is signed off. The open items stand in the
+sign-off pending list with their figures. The block die of this revision is
+695.088 x 270.000 um, with port buffers in 2.16 um strips along the north and
+south edges.

@@ -764,8 +764,10 @@ Partition die               168.5 x 86.4          14,558
 Block die                   703.8 x 270.0         190,017
 ==========================  ====================  ==============
 
-The layout of this revision still uses the 162.0 x 81.0 um core (die 166.32 x
-85.32 um) and a 695.088 x 267.840 um block (186,172 um2), at 53.4%.
+The layout of this revision uses the 162.0 x 81.0 um core (die 166.32 x
+85.32 um), at 51.3% after the partition's rebuild (run iwq_part_route_04),
+and a 695.088 x 270.000 um block (187,674 um2) whose edge strips were widened
+to 2.16 um to hold the port buffers (run helvite_iwq_route_06).
 
 11.6 Continuous integration
 ---------------------------

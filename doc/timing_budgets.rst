@@ -122,9 +122,10 @@ and back                    clock                   (1176.5 ps in func, 10 ns in
 ==========================  ======================  =====================================================
 
 In func and in the flow the chains' ports take the 530 ps of the root ports
-beside them. ``scan_en`` and ``test_mode`` are held in both sign-off modes and
-take no outside delay in the flow, which is stricter than the 4 ns of 10 ns in
-shift. ``test_mode`` is timed on ``pclk``, because it reaches ``pready``
+beside them. ``scan_en`` and ``test_mode`` are held in both sign-off modes. In
+the flow their paths are bounded by the 6 ns that shift's 4 ns outside delay
+leaves of its 10 ns period, because the tester changes them only between
+shift cycles. ``test_mode`` is timed on ``pclk``, because it reaches ``pready``
 through the APB reset bypass. Scan chains must not pass between the two
 clocks, since the crossing exceptions remove hold there.
 
