@@ -10,19 +10,20 @@ helvite_iwq grid, port buffers and keep-out, run 06
 ===============
 
 Sign-off run 03 read a static drop of 12.93% on VDD and 11.74% on VSS, against
-the top's 2.0%. Its current report shows how the analysis feeds a partition:
-each M6 supply pin takes its share of the partition's 105.5 mA at the pin's
-middle, and the M6 pin itself carries it to the nearest top M7 strap::
+the top's 2.0%. Its current report shows how the analysis feeds a partition.
+Each M6 supply pin takes its share of the partition's 105.5 mA at the pin's
+middle, and the M6 pin itself carries it to the nearest top M7 strap, as in
+these segments of u_part_0::
 
     M6   70.856  222.297  M6   83.160  222.297  0.003103
     M6   83.160  222.297  M6   92.456  222.297  0.004238
 
 With M7 straps every 21.6 um, the pin's own 1.32 ohm/um over 9 to 12 um gave
 about 50 mV, and 1.6 um M8 and M9 straps every 21.6 um most of the rest. The
-grid is now the one of Helvite-IWQ timing budgets, section 5.2: 0.544 um M7
-straps at 1.232 um over each partition with a VSS strap on its middle, M8 at
-the partitions' 5.4 um pin pitch, and 2 um M8 and M9 straps at the widest and
-densest the rules allow. The bumps keep their number (186 against 192) but
+grid is now that of Helvite-IWQ timing budgets, section 5.2. Over each
+partition 0.544 um M7 straps stand 1.232 um apart with a VSS strap on its
+middle, M8 follows the partitions' 5.4 um pin pitch, and the M8 and M9 straps
+are as wide (2 um) and as close as the rules allow. The bumps keep their number (186 against 192) but
 stand in a checkerboard with a column on every partition's middle
 (section 5.3 of the same document).
 

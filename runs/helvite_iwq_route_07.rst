@@ -92,9 +92,9 @@ obstructions are not mask shapes and do not appear there.
 3 Open
 ======
 
-* ``ir`` and ``electrical`` fail only on their pending rows
-  (helvite_iwq:ir:* and helvite_iwq:electrical:port_buffers), which must go;
-  so must the project's rows ir_split and floorplan_top.
+* ``ir`` and ``electrical`` failed only on their pending rows
+  (helvite_iwq:ir:* and helvite_iwq:electrical:port_buffers). The rows have
+  since left the pending list, and neither check was run again.
 * ``drc`` was not run on this layout.
 * The edge strips' supply stubs and the dense M7 over the partitions passed
   the router's checker, not KLayout's deck.
