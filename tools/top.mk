@@ -193,7 +193,7 @@ TOP_PLACED_DEF := $(TOP_RESULTS)/3_6_place_repair_timing.odb.def
 
 .PHONY: top-place-def top-place-check top-place-picture top-keepout-route top-clock-report
 top-place-def: top-place-repair
-	$(TOP_ORFS_MAKE) $(TOP_PLACED_DEF)
+	$(TOP_ORFS_MAKE) $(notdir $(TOP_PLACED_DEF))
 
 top-place-check: top-place-def
 	python3 $(TOP_ROOT)/flow/common/check_floorplan_top.py $(TOP_PLACED_DEF) $(PART_LEF) $(TOP_CONFIG)
