@@ -33,14 +33,16 @@ place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 
 # Every level from synthesis to GDS, sign-off of the partition and then the
 # top, and the project's own checks. Every step runs; the target fails if
-# any of them failed.
+# any of them failed. SIGNOFF_ARGS adds options to both runs, such as
+# --record to write their figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 
 .PHONY: signoff
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
