@@ -110,8 +110,9 @@ checks-ir:
 	$(call run_check,$(CHECK_TARGETS) ir --part-report $(CHECKS_ROOT)/build/signoff/iwq_part/report.json \
 	    --top-report $(CHECKS_ROOT)/build/signoff/helvite_iwq/report.json,ir_drop)
 
-# Clock tree reports of each level's final database, at both corners
-checks-clock:
+# Clock tree reports of each level's final database, at both corners; the
+# reports are made first, so that a rebuild from a clean checkout has them
+checks-clock: iwq_part-clock-report top-clock-report
 	$(call run_check,$(CHECK_TARGETS) clock \
 	    --part-clock $(CHECKS_ROOT)/build/iwq_part/logs/asap7/iwq_part/base/clock_tree_CORNER.log \
 	    --part-db $(CHECKS_ROOT)/build/iwq_part/results/asap7/iwq_part/base/6_final.odb \
