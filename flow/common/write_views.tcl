@@ -20,10 +20,18 @@ switch $::env(VIEW) {
     typical -
     fast {
         # One corner's libraries alone, so that no arc takes another's delay.
-        # The typical corner has no list of the flow's own; the register
-        # file's one view serves every corner.
+        # The typical corner has no list of the flow's own: the register
+        # file's one view serves every corner, and a partition's slow view
+        # (at the top) has a typical one beside it.
         if {$::env(VIEW) eq "typical"} {
-            set libraries [concat $::env(TC_NLDM_LIB_FILES) [lsearch -all -inline $::env(SLOW_LIB_FILES) *fakeregfile*]]
+            set libraries $::env(TC_NLDM_LIB_FILES)
+            foreach lib $::env(SLOW_LIB_FILES) {
+                if {[string match *fakeregfile* $lib]} {
+                    lappend libraries $lib
+                } elseif {[string match *_slow.lib $lib]} {
+                    lappend libraries [string range $lib 0 end-9]_typical.lib
+                }
+            }
         } else {
             set libraries $::env([string toupper $::env(VIEW)]_LIB_FILES)
         }
