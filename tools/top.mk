@@ -156,10 +156,18 @@ $(eval $(call top_stage,6_final,5_3_fillcell,$(TOP_FLOW)/final_report.tcl $(TOP_
     $(TOP_ORFS_MAKE) do-gds))
 
 # The names that signoff/helvite_iwq.toml reads
-$(eval $(call top_stage,handoff,6_final,,,\
+# The abstract and each corner's timing view in a session of their own,
+# from the final SDC without its driving cells, as at the partition
+$(eval $(call top_stage,handoff,6_final,$(TOP_COMMON)/write_views.tcl,,\
     rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
     for kind in def odb gds v spef sdc; do \
         cp $(TOP_RESULTS)/6_final.$$$$kind $(TOP_FINAL)/helvite_iwq.$$$$kind || exit 1; \
+    done && \
+    grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_FINAL)/helvite_iwq_views.sdc && \
+    for view in abstract slow typical fast; do \
+        $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=final_$$$$view \
+            VIEW=$$$$view VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+            VIEW_SDC=$(TOP_FINAL)/helvite_iwq_views.sdc VIEWS_DIR=$(TOP_FINAL) || exit 1; \
     done))
 
 # Picture of the routed top; the router draws none, openroad reads the DEF
