@@ -100,9 +100,11 @@ reading alone, gave R14 to R17.
      - Blocks sign-off
      - ``scan_en`` and ``test_mode`` are buffered nets, left free in the flow's
        constraints. Both stages of each reset synchronizer are non-scan.
-     - Scan shift simulation of all 36 chains passes (run checks_02). The
-       partition's shift-mode hold passes at sign-off; flat timing of the
-       top misses shift-mode hold by 6.0 ps at the fast corner (open)
+     - Scan shift simulation of all 36 chains passes (run checks_04). The
+       partition's and the top's shift-mode hold pass at sign-off (runs
+       iwq_part_signoff_04 and helvite_iwq_signoff_05), and flat timing of
+       the top meets shift-mode hold by 6.3 ps at the fast corner (run
+       checks_04)
    * - R9
      - An APB transfer that starts in the first ``pclk`` cycle after
        ``presetn`` rises meets a bridge still in reset, and is lost or hangs.
@@ -133,10 +135,16 @@ reading alone, gave R14 to R17.
      - Degrades a target
      - A0 carries B0's extra 5 ps of hold at macro pins and on shift paths,
        and keeps broadcast and spine nets under 110 ps.
-     - A0 margins: partition hold at least 10 ps at the fast corner on
-       macro pins and scan paths (run iwq_part_route_03); the top's
-       ``scan_in[3]`` keeps only 1.4 ps (run helvite_iwq_route_04, open).
-       The B0 ECO run has not been made
+     - A0 margins: partition hold at least 13.3 ps at the fast corner
+       inside the partition, macro pins and scan paths included (run
+       iwq_part_route_04); flat shift-mode hold across the top +6.3 ps at
+       the fast corner (run checks_04); the top's worst net transition
+       84.5 ps at SS (run helvite_iwq_signoff_05). Flat func-mode hold is
+       +9.1 ps or more across the partition boundary, but +4.5 ps on the
+       fabric input ``fab3_snp_addr[32]`` into a top register, under B0's
+       extra 5 ps (open for the ECO). The partition's 15 scan nets over
+       110 ps (worst 123.7 ps) are neither broadcast nor spine nets. The B0
+       ECO run has not been made
    * - R13
      - The credit loop from a partition's request output register through the
        top's request buffer and back is four cycles. With two-entry buffers a

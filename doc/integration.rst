@@ -125,8 +125,9 @@ block's power mesh.
 ============
 
 The repository builds from its own checkout and the installed tools, with the
-make targets below. ``make signoff`` has not yet been run whole from a clean
-checkout, and the B0 ECO is not yet part of it.
+make targets below. ``make signoff`` has been run whole from a fresh clone
+(record rebuild_02, 83 minutes on 13 cores); the B0 ECO is not yet part of
+it.
 
 ==================  ======================================================================
 Target              Result
@@ -142,11 +143,13 @@ Target              Result
 
 Both levels are routed, and ``make`` writes their hand-off views into
 ``build/iwq_part/final`` and ``build/helvite_iwq/final``: the DEF, database,
-GDS, final netlist, SPEF and SDC, and for the partition its LEF abstract and
-slow, typical and fast Liberty views. The partition passes its whole sign-off
-run (run iwq_part_signoff_02). The top passes every check of its sign-off run
-but ``drc``, which was not run on its final layout, and the B0 ECO has not
-started, so neither revision is signed off. The open items stand in the
+GDS, final netlist, SPEF and SDC, the LEF abstract, and slow, typical and
+fast Liberty views, each written in a session of its own with that corner's
+libraries alone. The block's views leave out the four exceptions between
+``pclk`` and ``core_clk``, so they may be tighter than the block on those
+crossings. Both levels pass their whole sign-off runs for A0 (runs
+iwq_part_signoff_04 and helvite_iwq_signoff_05, SIGNOFF PASS). The B0 ECO
+has not started, so B0 is not signed off; its open items stand in the
 sign-off pending list with their figures. The block die of this revision is
 695.088 x 270.000 um, with port buffers in 2.16 um strips along the north and
 south edges.

@@ -751,21 +751,28 @@ and branches at both levels) from the freeze on.
 
 The outlines that give 52% partition utilization from the measured areas are
 listed in the table below. The measured area is that of routing run
-iwq_part_route_03 (standard cells, taps and macros, 7,007 um2, 53.4% of a
-162.0 x 81.0 um core). The partition's die adds 2.16 um round the core, and the
-block keeps its 9.936 um channels, its 95.04 um spine and the 1.08 um strips
-between the partitions' outer edges and the die edges.
+iwq_part_route_04, the partition after the one RTL change made since the
+freeze, whose layout the rebuild of record rebuild_01 repeats: standard
+cells 3,846.8 um2, taps 76.5 um2 and macros 2,809.0 um2, 6,732.3 um2 in all,
+51.3% of a 162.0 x 81.0 um core (own utilization check, run checks_04). The
+partition's die adds 2.16 um round the core, and the block keeps its
+9.936 um channels, its 95.04 um spine and the 2.16 um edge strips that hold
+the port buffers north and south of the partitions.
 
 ==========================  ====================  ==============
 Outline                     Width x height (um)   Area (um2)
 ==========================  ====================  ==============
-Partition core at 52%       164.2 x 82.1          13,475
-Partition die               168.5 x 86.4          14,558
-Block die                   703.8 x 270.0         190,017
+Partition core at 52%       160.9 x 80.5          12,947
+Partition die               165.2 x 84.8          14,008
+Block die                   690.7 x 268.9         185,752
 ==========================  ====================  ==============
 
-The layout of this revision uses the 162.0 x 81.0 um core (die 166.32 x
-85.32 um), at 51.3% after the partition's rebuild (run iwq_part_route_04),
+Before that change, routing run iwq_part_route_03 measured 7,007 um2 (53.4%
+of the same core), which gave a 164.2 x 82.1 um core at 52%, a 168.5 x
+86.4 um partition die and a 703.8 x 270.0 um block with 1.08 um strips.
+
+The layout of this revision keeps the 162.0 x 81.0 um core (die 166.32 x
+85.32 um), at 51.3%, within the 3 points that the utilization check allows,
 and a 695.088 x 270.000 um block (187,674 um2) whose edge strips were widened
 to 2.16 um to hold the port buffers (run helvite_iwq_route_06).
 

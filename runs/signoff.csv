@@ -1,4 +1,21 @@
 name,figure,value
+helvite_iwq,bench_pair_port_lines_per_cycle,0.5
+helvite_iwq,bench_port_lines_per_cycle,0.9995
+helvite_iwq,bench_snoop_latency_cycles,8
+helvite_iwq,bench_stop_lines_per_cycle,1
+helvite_iwq,cell_area_um2,7398.26
+helvite_iwq,core_area_um2,186548
+helvite_iwq,die_area_um2,187674
+helvite_iwq,excepted_endpoints,642
+helvite_iwq,exceptions,12
+helvite_iwq,hold_slack_ns,0.011261
+helvite_iwq,max_delays_ns,33.5295
+helvite_iwq,period_ns,1.1765
+helvite_iwq,power_mw,614.657
+helvite_iwq,setup_slack_ns,0.064365
+helvite_iwq,synth_cells,15446
+helvite_iwq,timed_endpoints,42411
+helvite_iwq,wire_length_um,1.25451e+06
 iwq_part,bench_pair_port_lines_per_cycle,0.5
 iwq_part,bench_port_lines_per_cycle,0.9995
 iwq_part,bench_snoop_latency_cycles,8
