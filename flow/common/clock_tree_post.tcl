@@ -10,8 +10,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # A register file's clock pins load a net as much as 40 flops do, so each
-# macro gets a buffer of its own beside its pins. It hangs on the output of
-# the nearest buffer that the clock port drives, and copies that buffer.
+# macro gets a BUFx12 of its own beside its pins, on the output of the
+# nearest buffer that the clock port drives. A copy of that buffer served
+# until the tree builder put a BUFx4 there, whose macro nets then slewed
+# 167 ps against the limit of 160.
 # The macros are then clocked 30 to 65 ps before the flops: they ask 50 ps
 # of hold at their inputs, the hold buffers that a leaf's latency asked for
 # crowded the channels until the router could not reach the pins, and the
@@ -67,6 +69,7 @@ foreach iterm $::macro_clock_pins {
     dict lappend macros [[$iterm getInst] getName] $iterm
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 dict for {name pins} $macros {
     set x 0
@@ -101,7 +104,7 @@ dict for {name pins} $macros {
     }
     set source [[$nearest findITerm Y] getNet]
 
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
     set net    [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source

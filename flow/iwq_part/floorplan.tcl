@@ -78,8 +78,8 @@ set estimated_width  [expr {ceil($aspect * $estimated_height / $site_width) * $s
 # The top places this outline eight times, so the core stays at the size
 # of the views that the top was built with, whatever a later netlist's
 # estimate says. The macro row and the pins follow the core and stay put.
-set width  162.0
-set height 81.0
+set width  160.92
+set height 80.46
 
 set core_x1 [expr {$core_margin + $width}]
 set core_y1 [expr {$core_margin + $height}]
