@@ -21,7 +21,7 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 
 # Limits of the specification (sections 6.1, 7 and 11.4)
 UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 0.5
 SLVT_MAX_PCT = 28.0
 HOLD_MAX_PCT = 8.0
 IR_SHARE_PCT = {"iwq_part": 1.0, "helvite_iwq": 2.0}
@@ -111,7 +111,7 @@ def utilization(args):
         print(f"part_{kind}_area_um2 {counted[kind]:.1f}")
     print(f"part_utilization_pct {value:.1f}")
     return abs(value - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, \
-        f"partition utilization {value:.1f}% (target {UTILIZATION_PCT:.0f} within {UTILIZATION_TOLERANCE:.0f} points, fill and decaps left out)"
+        f"partition utilization {value:.1f}% (target {UTILIZATION_PCT:.1f} within {UTILIZATION_TOLERANCE:.1f} points, fill and decaps left out)"
 
 
 # ----------------------------------------------------------------------------

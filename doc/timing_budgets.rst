@@ -141,7 +141,7 @@ takes 105.5 mA on each rail. The drop limit of 3% a rail is shared as 1.0%
 inside each partition and 2.0% (14 mV) in the top. The drop analysis draws
 a partition's current from the middle of each of its 15 M6 supply pins of a
 rail, so each rail's load lies on a line down the partition's middle, at
-x = 83.16 + 176.256 k um. The grid and the bumps are laid out around those
+x = 82.62 + 174.96 k um. The grid and the bumps are laid out around those
 lines.
 
 5.2 Grid
@@ -181,10 +181,10 @@ M9.
 5.3 Bumps
 ---------
 
-The pads are 16 um squares in a checkerboard of the two rails, 22.032 um
-apart along each row and 45 um between rows, which leaves 6 um between
+The pads are 16 um squares in a checkerboard of the two rails, 21.87 um
+apart along each row and 45 um between rows, which leaves 5.87 um between
 neighbouring pads. The column pitch is an eighth of the partitions' column
-pitch of 176.256 um, so that a column lies on every partition's middle, and
+pitch of 174.96 um, so that a column lies on every partition's middle, and
 the rails alternate along rows and columns, so that both rails have a pad on
 that line about 22.5 um above and below the middle of each partition. The array is
 given in the table below, with the pads of row j and column i on VDD where
@@ -193,20 +193,20 @@ i + j is even.
 ======  =================================  ============================  ======
 Rail    Columns (x, um)                    Rows (y, um)                  Pads
 ======  =================================  ============================  ======
-Both    17.064 + 22.032 i, i = 0 to 30     22.5 + 45 j, j = 0 to 5       186
+Both    17.01 + 21.87 i, i = 0 to 30       22.5 + 45 j, j = 0 to 5       186
 ======  =================================  ============================  ======
 
-Each pad of a rail serves 2 x 22.032 x 45 = 1,983 um2, so a partition's
-105.5 mA on a rail enters through about 7.2 pads, 14.7 mA each. Spread over
+Each pad of a rail serves 2 x 21.87 x 45 = 1,968 um2, so a partition's
+105.5 mA on a rail enters through about 7.1 pads, 14.8 mA each. Spread over
 the 1.2 ohm sheet from a pad of 8 um radius to the 25 um radius of its share,
-it drops 14.7 mA x 1.2 / (2 pi) x ln(25 / 8) = 3.2 mV, or 0.46%. Below M9 the
+it drops 14.8 mA x 1.2 / (2 pi) x ln(25 / 8) = 3.2 mV, or 0.46%. Below M9 the
 grid adds 0.74% to 0.78% (section 5.2), so each rail should drop about 1.2%
 to 1.3%, against the top's 2.0%.
 
-The floorplan's grid was analysed with three pad arrays, as the table below
-shows. The array of section 5.3 keeps the 192 pads of the earlier array to
-within six and takes 0.2% to 0.4% off its drop. Twice as many pads take off
-another 0.3%, which is not needed.
+The floorplan's grid of the earlier 695.088 um die was analysed with three
+pad arrays, as the table below shows. The array of section 5.3 keeps the 192
+pads of the earlier array to within six and takes 0.2% to 0.4% off its
+drop. Twice as many pads take off another 0.3%, which is not needed.
 
 =================================================  ==========  =======  =======
 Array                                              Pads, rail  VDD      VSS
@@ -219,4 +219,8 @@ Checkerboard, 22.032 x 22.5 um                     186         1.03%    0.96%
 Each pad feeds every M9 strap of its rail that lies whole under it, two or
 three, at three points 6 um apart, and the sign-off configuration lists these
 points as the sources of each rail. A change to the M9 strap pitch or offset,
-or to the partitions' columns, moves them.
+or to the partitions' columns, moves them, so the list is generated from this
+plan and the partition's outline by ``flow/helvite_iwq/bumps.py``, and
+continuous integration fails when the list and the outline disagree. On the
+165.24 x 84.78 um partition the plan gives 1,296 points (1,305 on the earlier
+166.32 x 85.32 um partition, which the script repeats exactly).

@@ -36,12 +36,16 @@ def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
 
 
-width, height = partition_size(sys.argv[1])
+def outline(width, height):
+    """Die width and height, and the partitions' column pitch."""
+    # Columns: four partitions, channels of at most 10 um. The die ends on a
+    # whole site and row, so that the rows reach both edges.
+    column_pitch = snap_down(width + CHANNEL_MAX, COLUMN_GRID)
+    die_width    = snap_up(3 * column_pitch + width, SITE_WIDTH)
+    die_height   = snap_up(2 * height + SPINE_HEIGHT + 2 * EDGE_BAND, ROW_HEIGHT)
+    return die_width, die_height, column_pitch
 
-# Columns: four partitions, channels of at most 10 um. The die ends on a
-# whole site and row, so that the rows reach both edges.
-column_pitch = snap_down(width + CHANNEL_MAX, COLUMN_GRID)
-die_width    = snap_up(3 * column_pitch + width, SITE_WIDTH)
-die_height   = snap_up(2 * height + SPINE_HEIGHT + 2 * EDGE_BAND, ROW_HEIGHT)
 
-print(f"0 0 {die_width} {die_height}")
+if __name__ == "__main__":
+    die_width, die_height, _ = outline(*partition_size(sys.argv[1]))
+    print(f"0 0 {die_width} {die_height}")
