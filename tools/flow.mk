@@ -176,6 +176,13 @@ $(call stage,$(1),picture,views,$$($(1)_COMMON)/save_picture.tcl,\
         RUN_LOG_NAME_STEM=picture OPENROAD_EXE=$(OPENROAD) \
         DEF_FILE=$$($(1)_BUILD)/views/$(1).def PICTURE=$$($(1)_BUILD)/place.png)
 
+# Picture of the routed partition, with its straps, for the specification
+$(call stage,$(1),route_picture,handoff,$$($(1)_COMMON)/route_picture.tcl,\
+    QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_COMMON)/route_picture.tcl \
+        RUN_LOG_NAME_STEM=route_picture OPENROAD_EXE=$(OPENROAD) \
+        DEF_FILE=$$($(1)_FINAL)/$(1).def PICTURE=$$($(1)_BUILD)/route_full.png && \
+    convert $$($(1)_BUILD)/route_full.png -resize 900x $$($(1)_FINAL)/$(1).png)
+
 # Floorplan and scan targets, checked on the placed DEF or on CHECK_DEF
 .PHONY: $(1)-check
 $(1)-check: $(BUILD)/$(1)/stamps/views.out
@@ -217,12 +224,13 @@ $(1)-views:     $(BUILD)/$(1)/stamps/views.out
 $(1)-picture:   $(BUILD)/$(1)/stamps/picture.out
 $(1)-equivalence:   $(BUILD)/$(1)/stamps/eqcheck.out
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-handoff
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-handoff $(1)-route-picture
 $(1)-cts:       $(BUILD)/$(1)/stamps/4_1_cts.out
 $(1)-grt:       $(BUILD)/$(1)/stamps/5_1_grt.out
 $(1)-route:     $(BUILD)/$(1)/stamps/5_3_fillcell.out
 $(1)-final:     $(BUILD)/$(1)/stamps/6_final.out
 $(1)-handoff:   $(BUILD)/$(1)/stamps/handoff.out
+$(1)-route-picture: $(BUILD)/$(1)/stamps/route_picture.out
 
 endef
 
