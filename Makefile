@@ -10,6 +10,7 @@ PYTHON  ?= python3
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
+include tools/b0.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -23,7 +24,7 @@ include checks/checks.mk
 .PHONY: all handoff place
 all: handoff
 
-handoff: iwq_part-handoff top-handoff
+handoff: iwq_part-handoff iwq_part-route-picture top-handoff
 
 place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 
@@ -39,12 +40,27 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 
 .PHONY: signoff
-signoff: handoff
+signoff: handoff power-sources-check
 	status=0; \
 	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply sources
+# ----------------------------------------------------------------------------
+
+# The top's sign-off sources follow the bump plan over the partition's
+# outline: power-sources rewrites them, the check fails on a stale list
+SOURCES_LEF ?= build/iwq_part/final/iwq_part.lef
+
+.PHONY: power-sources power-sources-check
+power-sources:
+	$(PYTHON) flow/helvite_iwq/bumps.py $(SOURCES_LEF) signoff/helvite_iwq.toml
+
+power-sources-check:
+	$(PYTHON) flow/helvite_iwq/bumps.py $(SOURCES_LEF) signoff/helvite_iwq.toml --check
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -80,6 +96,7 @@ ci-function:
 
 # The partition through placement: gate, floorplan check, equivalence
 ci-partition: iwq_part-views iwq_part-gate iwq_part-check iwq_part-equivalence
+	$(MAKE) --no-print-directory power-sources-check SOURCES_LEF=build/iwq_part/views/iwq_part.lef
 
 # Constraints and taps of the placed partition, and of the synthesized top
 # against the placed partition's views
