@@ -76,3 +76,13 @@ the 73.89 mW of its own run.
   1, which only adds reads that no output uses, and an entry freed early
   while in the launch window, whose state no output reads. No test at the
   pins can catch either.
+
+4 Correction
+============
+
+The setup column of the slack table in section 2 holds the first path of
+each ``setup.rpt``, which is the group ``path delay`` (the ``set_max_delay``
+crossings between ``pclk`` and ``core_clk``), not the worst of all groups.
+The worst setup slack on this layout is +64.4 ps at func SS (+216.0 ps at
+TT, +290.0 ps at FF), as runs ``helvite_iwq_signoff_04`` and ``05`` record.
+Record ``helvite_iwq_slack_01`` gives the evidence.

@@ -25,6 +25,6 @@ helvite_iwq_route_05,helvite_iwq,final,55.1,0,9.7,0,0,6646.3,64.5,f2f399f
 iwq_part_route_04,iwq_part,final,121.7,0,8.6,0,0,3846.8,51.3,f870b97
 helvite_iwq_route_06,helvite_iwq,final,70.8,0,9.9,4,0,7222.6,64.3,8dc4e67
 helvite_iwq_route_07,helvite_iwq,final,80.6,0,8.2,3,0,7222.6,64.3,ea3296e
-helvite_iwq_route_08,helvite_iwq,final,150.4,0,11.3,0,0,7398.3,65.0,ea3296e
+helvite_iwq_route_08,helvite_iwq,final,64.4,0,11.3,0,0,7398.3,65.0,ea3296e
 rebuild_02,iwq_part,final,121.7,0,8.6,0,0,3846.8,51.3,e2ad0bd
 rebuild_02,helvite_iwq,final,64.4,0,11.3,0,0,7398.3,65.0,e2ad0bd
