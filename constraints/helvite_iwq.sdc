@@ -20,6 +20,32 @@ if {$timing_mode ni {flow func shift}} {
 }
 
 # ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+
+# SIGNOFF_REVISION names the stepping, A0 when unset. B0 doubles the hold
+# uncertainty and holds every signal net to 110 ps.
+set timing_revision A0
+if {[info exists ::SIGNOFF_REVISION]} {
+    set timing_revision $::SIGNOFF_REVISION
+} elseif {[info exists ::env(SIGNOFF_REVISION)]} {
+    set timing_revision $::env(SIGNOFF_REVISION)
+}
+switch -- $timing_revision {
+    A0 {
+        set hold_uncertainty 5
+        set max_transition   160
+    }
+    B0 {
+        set hold_uncertainty 10
+        set max_transition   110
+    }
+    default {
+        error "helvite_iwq.sdc: no constraints for revision $timing_revision"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -35,7 +61,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk     -period $apb_period  [get_ports pclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold  5  [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Test controls
@@ -59,7 +85,7 @@ if {$timing_mode eq "func"} {
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_max_transition 160 [current_design]
+set_max_transition $max_transition [current_design]
 
 # On-chip variation. The register files' 10% belongs to the partition's
 # constraints, from which its Liberty views are written.
