@@ -94,8 +94,8 @@ checks-flat: $(CHECK_TOP_V) $(CHECK_TOP_SPEF)
 
 CHECK_TARGETS := $(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/targets.py
 
-.PHONY: checks-targets checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop
-checks-targets: checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop
+.PHONY: checks-targets checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration
+checks-targets: checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration
 
 checks-utilization:
 	$(call run_check,$(CHECK_TARGETS) utilization --def-file $(CHECK_PART_DEF),utilization)
@@ -124,6 +124,12 @@ checks-snoop:
 	    --out $(CHECKS_OUT)/iwq_part/snoop_rtl $(CHECK_PART_RTL),snoop_rtl)
 	$(call run_check,$(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/snoop_latency.py --view netlist --ports $(CHECK_PART_V) \
 	    --out $(CHECKS_OUT)/iwq_part/snoop_netlist $(CHECK_PART_V),snoop_netlist)
+
+# The block's crossing exceptions for the chip's SDC, on its slow view
+checks-integration:
+	$(call run_check,BLOCK_LIB=$(CHECK_TOP_FINAL)/helvite_iwq_slow.lib \
+	    INTEGRATION_SDC=$(CHECKS_ROOT)/constraints/helvite_iwq_integration.sdc WORK=$(CHECKS_OUT)/integration \
+	    sta -no_splash -exit $(CHECKS_ROOT)/checks/integration_sdc.tcl,integration)
 
 # ----------------------------------------------------------------------------
 # All of them
