@@ -157,12 +157,14 @@ $(eval $(call top_stage,6_final,5_3_fillcell,$(TOP_FLOW)/final_report.tcl $(TOP_
 
 # The names that signoff/helvite_iwq.toml reads
 # The abstract and each corner's timing view in a session of their own,
-# from the final SDC without its driving cells, as at the partition
-$(eval $(call top_stage,handoff,6_final,$(TOP_COMMON)/write_views.tcl,,\
+# from the final SDC without its driving cells, as at the partition. The
+# crossing exceptions that the views cannot carry go beside them.
+$(eval $(call top_stage,handoff,6_final,$(TOP_COMMON)/write_views.tcl $(ROOT)/constraints/helvite_iwq_integration.sdc,,\
     rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
     for kind in def odb gds v spef sdc; do \
         cp $(TOP_RESULTS)/6_final.$$$$kind $(TOP_FINAL)/helvite_iwq.$$$$kind || exit 1; \
     done && \
+    cp $(ROOT)/constraints/helvite_iwq_integration.sdc $(TOP_FINAL)/ && \
     grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_FINAL)/helvite_iwq_views.sdc && \
     for view in abstract slow typical fast; do \
         $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=final_$$$$view \
