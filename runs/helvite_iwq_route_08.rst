@@ -34,13 +34,16 @@ compared with run 07's own judge runs, on the old views, in the table below.
 =========================  ==================  ==================
 Figure                     Run 07, old views   Run 08, new views
 =========================  ==================  ==================
-Setup, func SS             +80.6 ps            +150.4 ps
+Setup, func SS             +80.6 ps            +64.4 ps (1)
 Hold, func FF              +8.2 ps             +11.3 ps
 Drop VDD / VSS             1.27% / 1.32%       1.27% / 1.32%
 Ports without a buffer     0                   0
 Global route overflow      3                   0
 Router markers             0                   0
 =========================  ==================  ==================
+
+(1) First given here as +150.4 ps, the worst of the report's first path
+group; record ``helvite_iwq_slack_01`` explains the correction.
 
 The clock report gives the top's registers a mean insertion of 504.6 ps at
 the slow corner with 43.0 ps of skew, and the partitions' latest registers
