@@ -12,7 +12,8 @@ and its budgets recomputed, and only faults that could be shown with a failing
 case were kept. Each fault, its fix and the test or run that covers it are
 listed in the table below. A later change to the architecture is reviewed in the
 same way, and R13 records the first. A second review of the plan, made by
-reading alone, gave R14 to R17.
+reading alone, gave R14 to R17. R18 was found by the testbench's count of
+macro reads.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,17 @@ reading alone, gave R14 to R17.
        formed from the pair member, entry index and generation bit.
      - Testbench run ``review_cases_2``, random values in all 64 header bits
        compared on every commit; passes
+   * - R18
+     - The record macros are read in every cycle in which a port holds a
+       line (``record_rd_en`` follows the queue's activity), not only for an
+       owned entry at the commit read pointer and for replays (specification,
+       section 4.7). Found by the testbench's macro read counts.
+     - Degrades a target (power)
+     - Open. No output changes. A stricter count would fail the RTL, so the
+       testbench holds record reads to a lower bound and to none on an idle
+       port. Gating the read enable needs an RTL change after the freeze and
+       a new closure of both levels.
+     - Testbench read counts on every run: 54,242 record reads against a
+       minimum of 36,330 on ``workload`` (1.5 times), 3,514 against 538 on
+       ``full_empty``, 5,438 against 138 on ``review_cases``. The power
+       figures of the sign-off runs include these reads
