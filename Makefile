@@ -10,7 +10,6 @@ PYTHON  ?= python3
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
-include tools/b0.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := all
