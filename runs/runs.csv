@@ -28,3 +28,12 @@ helvite_iwq_route_07,helvite_iwq,final,80.6,0,8.2,3,0,7222.6,64.3,ea3296e
 helvite_iwq_route_08,helvite_iwq,final,64.4,0,11.3,0,0,7398.3,65.0,ea3296e
 rebuild_02,iwq_part,final,121.7,0,8.6,0,0,3846.8,51.3,e2ad0bd
 rebuild_02,helvite_iwq,final,64.4,0,11.3,0,0,7398.3,65.0,e2ad0bd
+iwq_part_route_05,iwq_part,final,162.3,0,11.6,0,0,3899.6,51.8,d6600b3
+iwq_part_route_06,iwq_part,final,172.7,0,14.6,0,0,3823.6,51.8,d6600b3
+helvite_iwq_route_09,helvite_iwq,final,67.7,0,12.3,0,0,7306.3,64.3,d6600b3
+helvite_iwq_route_10,helvite_iwq,final,59.6,0,11.7,0,0,7151.5,64.2,d6600b3
+helvite_iwq_route_11,helvite_iwq,final,16.1,0,11.0,0,0,7497.1,64.4,d6600b3
+helvite_iwq_route_12,helvite_iwq,final,-53.7,-101.5,12.1,0,0,7508.7,64.4,d6600b3
+helvite_iwq_route_13,helvite_iwq,final,-7.4,0,10.2,0,0,7834.3,64.8,d6600b3
+helvite_iwq_route_14,helvite_iwq,final,82.5,0,12.2,0,0,7142.8,64.7,b8cde23
+helvite_iwq_route_15,helvite_iwq,final,-26.2,0,8.8,0,0,8075.8,65.4,b8cde23
