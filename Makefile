@@ -10,6 +10,7 @@ PYTHON  ?= python3
 include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
+include tools/b0.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -18,12 +19,13 @@ include checks/checks.mk
 # Implementation
 # ----------------------------------------------------------------------------
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC in
-# build/<level>/final
+# Hand-off views of both levels and both revisions: GDS, LEF, Liberty,
+# netlist, SPEF, SDC in build/<level>/final for A0 and build/b0/<level>/final
+# for B0
 .PHONY: all handoff place
 all: handoff
 
-handoff: iwq_part-handoff iwq_part-route-picture top-handoff
+handoff: iwq_part-handoff iwq_part-route-picture top-handoff b0-handoff
 
 place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 
@@ -32,9 +34,10 @@ place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 # ----------------------------------------------------------------------------
 
 # Every level from synthesis to GDS, sign-off of the partition and then the
-# top, and the project's own checks. Every step runs; the target fails if
-# any of them failed. SIGNOFF_ARGS adds options to both runs, such as
-# --record to write their figures to runs/signoff.csv.
+# top, the project's own checks, then sign-off and checks of the B0 ECO.
+# Every step runs; the target fails if any of them failed. SIGNOFF_ARGS adds
+# options to every sign-off run, such as --record to write their figures to
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
 
@@ -44,6 +47,8 @@ signoff: handoff power-sources-check
 	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory b0-signoff B0_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

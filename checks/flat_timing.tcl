@@ -99,6 +99,16 @@ foreach {check side} {setup max hold min} {
     puts [format "flat_%s_tns_ps_%s %.1f" $check $key [expr {$total * 1e12}]]
 }
 
+# Every hold end under FLAT_HOLD_ENDS ps, for an ECO of the top
+if {[info exists ::env(FLAT_HOLD_ENDS)]} {
+    set file [open $::env(FLAT_REPORTS)/hold_ends_$key.txt w]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(FLAT_HOLD_ENDS)] {
+        puts $file [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $file
+}
+
 # Paths that enter or leave a partition, through its pins
 set boundary_pins {}
 foreach pin [get_pins -of_objects [get_cells $partitions]] {
