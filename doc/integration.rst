@@ -14,10 +14,11 @@ the coherent fabric. It is delivered as one hard block, ``helvite_iwq``, which
 contains eight copies of the hardened partition ``iwq_part`` around a flat top,
 for ASAP7 at 850 MHz.
 
-The outline is planned at 702 x 263 um, two rows of four partitions with a
-95 um spine between them (Helvite-IWQ specification, section 6.2). This is
-derived from cell estimates and is recomputed from the measured areas at RTL
-freeze. The die edges are used as listed in the table below. The exact pin
+The block is 690.120 x 268.920 um (185,587 um2), two rows of four
+165.24 x 84.78 um partitions with 9.720 um channels, a 95.04 um spine between
+the rows and 2.16 um port strips along the north and south edges
+(Helvite-IWQ specification, sections 6.2 and 11.5). The die edges are used as
+listed in the table below. The exact pin
 order is given in Helvite-IWQ specification, section 6.3.
 
 =====  ======================================================  ==========  ======
@@ -88,7 +89,9 @@ of that line that is delivered at or after the decision edge, four cycles
 before the response, which may be before the response arrives.
 
 The port budgets that the chip must meet at the block's pins are given in
-Helvite-IWQ specification, section 8.1. Each port is registered inside the
+Helvite-IWQ specification, section 8.1. They count from the mean clock
+arrival at the top's registers, 494.0 ps after the ``core_clk`` pin at SS
+and 293.5 ps at FF, with 22.0 ps and 15.0 ps of skew (run checks_05). Each port is registered inside the
 block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
 
 4 Power
@@ -96,23 +99,25 @@ block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
 
 The block has one supply, VDD and VSS. It is fed from a bump array on M9, whose
 points are listed in the top's sign-off configuration: 16 um pads of the two
-rails in a checkerboard, 22.032 um apart along each row and 45 um between
+rails in a checkerboard, 21.87 um apart along each row and 45 um between
 rows, with a column on every partition's middle (Helvite-IWQ timing budgets,
-section 5). The top's mesh is on M8 and M9 and reaches each partition's M6
+section 5). The configuration's 1,296 points are generated from that plan
+and the partition's outline. The top's mesh is on M8 and M9 and reaches each partition's M6
 supply pins through M7 straps every 1.232 um over the partitions.
 
 The static IR-drop limit is 3% a rail inside the block, measured from the bump
 points. It is divided as 1.0% inside each partition and 2.0% in the top, because
 the two drops add. The drop ahead of the bumps belongs to the chip. Each of the
 80 macros is counted at 2 mW. The block's power at the workload's activity is
-not yet measured.
+613.9 mW at TT (run helvite_iwq_signoff_06), and its static drop is 1.46% on
+VDD and 1.20% on VSS in the top, 0.80% inside a partition.
 
 5 Keep-out and routing layers
 =============================
 
 A keep-out of 25 x 25 um is reserved for the I/O die's process and thermal
-monitor. In the routed block (run helvite_iwq_route_08) it spans 219.196 to
-244.196 um in x and 122.500 to 147.500 um in y from the block's south-west
+monitor. In the routed block (run helvite_iwq_route_09) it spans 217.540 to
+242.540 um in x and 121.960 to 146.960 um in y from the block's south-west
 corner, one third of the width in from the west edge and in the middle of the
 spine. The block places no cell there and no wire on M1 to M7, and its final
 DEF keeps the routing obstructions on those layers. Only the M8 and M9 power
@@ -125,31 +130,89 @@ block's power mesh.
 ============
 
 The repository builds from its own checkout and the installed tools, with the
-make targets below. ``make signoff`` has been run whole from a fresh clone
-(record rebuild_02, 83 minutes on 13 cores); the B0 ECO is not yet part of
-it.
+make targets below. ``make signoff`` without the B0 steps has been run
+whole from a fresh clone beside the locked limits (record rebuild_03, 88
+minutes on 12 cores). The B0 steps joined it afterwards and have not yet run
+in it from a fresh clone.
 
-==================  ======================================================================
-Target              Result
-==================  ======================================================================
-``make``            Every level to GDS, and the hand-off views
-``make signoff``    Every level rebuilt from a clean checkout to GDS, the B0 ECO included,
-                    then sign-off and the project's own checks
-``make model``      The protocol models, outside continuous integration
-==================  ======================================================================
+====================  ======================================================================
+Target                Result
+====================  ======================================================================
+``make``              Every level of both revisions to GDS, and the hand-off views
+``make signoff``      Every level rebuilt from a clean checkout to GDS, the B0 ECO included,
+                      then sign-off of all four configurations and the own checks
+``make model``        The protocol models, outside continuous integration
+``make b0-handoff``   Both levels' B0 ECO on the A0 hand-off, into ``build/b0/*/final``
+``make b0-checks``    The B0 reports, equivalence with A0, macro places, cell counts and
+                      flat timing
+``make b0-signoff``   Both B0 sign-off configurations on the B0 build
+====================  ======================================================================
 
-7 Status
+7 Exceptions for the chip's SDC
+===============================
+
+The block's Liberty views cannot carry the SDC's exceptions given with
+``-to``, so an integrator would otherwise time two of its inputs against the
+other clock as single-cycle paths with hold. The hand-off SDC
+``helvite_iwq_integration.sdc``, written beside the views, carries them for
+the chip. It is sourced after the chip's clocks, with the variables below
+set first.
+
+==================  ===========================================================
+Variable            Value
+==================  ===========================================================
+``iwq_instance``    The block's instance in the chip (``u_iwq``)
+``iwq_core_clock``  The chip clock on the block's ``core_clk`` pin
+``iwq_apb_clock``   The chip clock on the block's ``pclk`` pin
+==================  ===========================================================
+
+The exceptions it gives are listed in the table below. The own check
+``make checks-integration`` times the slow view in a one-instance chip with
+and without the file, and fails unless both crossings are then bounded at
+1176.5 ps without hold.
+
+================  ================  ===========================================
+Pin               Crossing          Exception
+================  ================  ===========================================
+``scan_en``       core_clk to pclk  ``set_max_delay -ignore_clock_latency 1176.5``,
+                                    ``set_false_path -hold``
+``test_mode``     pclk to core_clk  ``set_max_delay -ignore_clock_latency 1176.5``,
+                                    ``set_false_path -hold``
+================  ================  ===========================================
+
+The reset bounds of ``core_rst_n`` (two core periods) and ``presetn`` (one
+APB period) are given with ``-from`` alone, which the views carry.
+
+8 Status
 ========
 
-Both levels are routed, and ``make`` writes their hand-off views into
-``build/iwq_part/final`` and ``build/helvite_iwq/final``: the DEF, database,
-GDS, final netlist, SPEF and SDC, the LEF abstract, and slow, typical and
-fast Liberty views, each written in a session of its own with that corner's
-libraries alone. The block's views leave out the four exceptions between
-``pclk`` and ``core_clk``, so they may be tighter than the block on those
-crossings. Both levels pass their whole sign-off runs for A0 (runs
-iwq_part_signoff_04 and helvite_iwq_signoff_05, SIGNOFF PASS). The B0 ECO
-has not started, so B0 is not signed off; its open items stand in the
-sign-off pending list with their figures. The block die of this revision is
-695.088 x 270.000 um, with port buffers in 2.16 um strips along the north and
-south edges.
+Both levels are routed on the 52% outline, and ``make`` writes their A0
+hand-off views into ``build/iwq_part/final`` and ``build/helvite_iwq/final``:
+the DEF, database, GDS, final netlist, SPEF and SDC, the LEF abstract, slow,
+typical and fast Liberty views, each written in a session of its own with
+that corner's libraries alone, and the integration SDC. The B0 views of both
+levels, made the same way from the ECO's databases, go into
+``build/b0/iwq_part/final`` and ``build/b0/helvite_iwq/final``.
+
+Each revision's sign-off runs and open items are listed in the table below.
+
+========  ==========================================  =================================================
+Revision  Sign-off                                    Open
+========  ==========================================  =================================================
+A0        SIGNOFF PASS, runs iwq_part_signoff_06 and  Flat hold at the fast corner, -10.2 ps on the east
+          helvite_iwq_signoff_06, repeated from a     stops' fabric inputs when the port budgets count
+          fresh clone (record rebuild_03)             from the mean over every register (run checks_05)
+B0        Selected checks pass (record b0_eco_02);    No whole sign-off run of either B0 configuration
+          no whole run                                and no fresh-clone run with the B0 steps
+========  ==========================================  =================================================
+
+The ECO changed the cells in the table below (record b0_eco_02). The clock
+tree, macros, pins and outline are those of A0.
+
+=============  =========  =====  =======  =====  =======  ======
+Level          Cells      Added  Resized  Moved  Removed  Share
+=============  =========  =====  =======  =====  =======  ======
+iwq_part       27,193     18     7        0      0        0.09%
+helvite_iwq    61,084     46     4        0      0        0.08%
+Block          278,628    190    60       0      0        0.09%
+=============  =========  =====  =======  =====  =======  ======

@@ -430,6 +430,15 @@ The spine edge carries 866 pins and the outer edge 650 (642 root-port pins and
 the eight scan pins). On M5, two tracks apart, a 168 um edge holds 1,750 pins,
 so neither edge is more than half full.
 
+The routed partition of routing run iwq_part_route_06 is shown in the figure
+below, with its 160.92 x 80.46 um core (section 11.5), the macro row across
+the middle, the placed cells without their filler, and the M5 and M6 straps.
+``make`` draws it as ``build/iwq_part/final/iwq_part.png``.
+
+.. image:: images/iwq_part_route.png
+   :width: 640
+   :alt: Routed iwq_part partition
+
 6.2 Block outline
 -----------------
 
@@ -631,12 +640,20 @@ Frozen           Checked by
 Clock tree       ``[frozen]`` entry ``clock_tree``
 Pins             ``[frozen]`` entries ``pins`` and ``pin_order``
 Outline          ``[frozen]`` entry ``outline``
-Macros           The project's floorplan check, against the A0 places and
-                 orientations
+Macros           The project's macro placement check, against the A0 places,
+                 orientations and status
 ===============  ==============================================================
 
-Macros are held by the project's floorplan check because the sign-off check's
+Macros are held by the project's own check because the sign-off check's
 ``placement`` entry would also forbid the cells that the ECO moves.
+
+The ECO repairs slew to 101.2 ps, 8% under the limit, because the nets that
+it routes anew are extracted only after routing, where the flow's extraction
+reads up to 7 ps more than sign-off's. It repairs hold to a slack of 3 ps.
+At the top it repairs hold to the slack of flat timing across the
+partitions, which counts the port budgets from the mean arrival over every
+register of the block. That reads the top's fabric inputs 10 to 20 ps later
+than the top's own timing does.
 
 At most 3% of instances may be added, resized or moved, and the ECO reports
 each count. The margins that A0 must carry are derived as follows. Each
@@ -702,6 +719,16 @@ Run                 Content
 ``entries``         Every entry of every port: a hit when owned, none when pending, a grant
                     and a snoop at one edge, and stray grants
 ==================  ==========================================================================
+
+Every run also counts the register files' reads in their behavioural model
+and holds them to the traffic. A port that holds no line reads neither its
+data nor its record macros. At the end of a run each port has read its data
+macros exactly eight times a line delivered since the last core reset, and
+its record macros at least twice a line and replay (section 4.7). The
+record count is a lower bound, because the RTL reads a record whenever the
+port holds a line, not only for an owned entry at the read pointer (1.5
+times the minimum on ``workload``, 39 times on ``review_cases``). That is
+a power finding against section 4.7, open in the design review (R18).
 
 11.3 Figures and goals
 ----------------------
@@ -771,10 +798,20 @@ Before that change, routing run iwq_part_route_03 measured 7,007 um2 (53.4%
 of the same core), which gave a 164.2 x 82.1 um core at 52%, a 168.5 x
 86.4 um partition die and a 703.8 x 270.0 um block with 1.08 um strips.
 
-The layout of this revision keeps the 162.0 x 81.0 um core (die 166.32 x
-85.32 um), at 51.3%, within the 3 points that the utilization check allows,
-and a 695.088 x 270.000 um block (187,674 um2) whose edge strips were widened
-to 2.16 um to hold the port buffers (run helvite_iwq_route_06).
+The A0 layouts up to commit ``f7600e8`` kept the 162.0 x 81.0 um core (die
+166.32 x 85.32 um), at 51.3%, and a 695.088 x 270.000 um block (187,674 um2)
+whose edge strips were widened to 2.16 um to hold the port buffers (run
+helvite_iwq_route_06).
+
+The layouts from routing runs iwq_part_route_06 and helvite_iwq_route_09 on
+take the outlines of the table above, which the locked limits hold as die
+areas of at most 14,010 um2 and 185,770 um2. The partition's core is
+160.92 x 80.46 um (2,980 sites by 298 rows) in a 165.24 x 84.78 um die
+(14,009 um2). The block is 690.120 x 268.920 um (185,587 um2). Its channels
+are 9.720 um, not 9.936 um, because the partitions' columns stay on the
+0.432 um grid that keeps their pins on the top's M3 and M5 tracks, and
+174.96 um is the widest such pitch within 10 um channels. The own
+utilization check holds the routed partition to 52% within 0.5 points.
 
 11.6 Continuous integration
 ---------------------------
