@@ -28,19 +28,19 @@ had passed, with the locked limits beside the checkout. It took 57 minutes::
 The figures of this run are compared with those of run 05 on the earlier
 outline in the table below.
 
-==============================  =====================  =====================
+==============================  ======================  ======================
 Figure                          Run 05 (695.1 x 270.0)  Run 06 (690.1 x 268.9)
-==============================  =====================  =====================
-Die area                        187,674 um2            185,587 um2
-Setup WNS, func SS              +64.4 ps               +82.5 ps
-Setup WNS, func TT / FF         +216.0 / +290.0 ps     +243.7 / +305.7 ps
-Hold WNS, FF                    +11.3 ps               +12.2 ps
-Worst slew, SS                  84.5 ps                107.1 ps
-Static drop VDD / VSS           1.27% / 1.32%          1.46% / 1.20%
-Power, workload at TT           614.7 mW               613.9 mW
-Core clock skew, SS             n/a                    18.2 ps
-DRC violations                  0                      0
-==============================  =====================  =====================
+==============================  ======================  ======================
+Die area                        187,674 um2             185,587 um2
+Setup WNS, func SS              +64.4 ps                +82.5 ps
+Setup WNS, func TT / FF         +216.0 / +290.0 ps      +243.7 / +305.7 ps
+Hold WNS, FF                    +11.3 ps                +12.2 ps
+Worst slew, SS                  84.5 ps                 107.1 ps
+Static drop VDD / VSS           1.27% / 1.32%           1.46% / 1.20%
+Power, workload at TT           614.7 mW                613.9 mW
+Core clock skew, SS             n/a                     18.2 ps
+DRC violations                  0                       0
+==============================  ======================  ======================
 
 The worst transition is on ``load_slew29281/A``, the net from the south
 strip to the spine that the flow's report put at 110.9 ps (record

@@ -2,9 +2,9 @@
 .. iwq_part_signoff_06.rst    Partition sign-off on the 52% outline
 .. ===========================================================================
 
-================================================
+=================================================
 iwq_part sign-off on the 52% outline, runs 05, 06
-================================================
+=================================================
 
 1 Runs
 ======
