@@ -69,7 +69,10 @@ Flat timing of the B0 block                           548 s
 =========================================  =========  ===========
 
 The router's detailed route ended with no violation at either level, and
-the delay-cell rounds after hold repair found no end left.
+the delay-cell rounds after hold repair found no end left. The rebuilt A0
+databases of both levels later equalled the copies byte for byte, and a run
+of the partition's ECO from them, on 8 threads, wrote the same DEF and
+netlist as this run.
 
 4 Figures
 =========
@@ -151,8 +154,5 @@ where the A0 layouts have them.
 * No whole sign-off run was made on either B0 level: ``bench``,
   ``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``crossings``, ``power``,
   ``ir``, ``drc``, ``lvs``, ``levels`` and ``record`` were not run.
-* The ECO started from copies of the A0 hand-off, which was rebuilt while
-  it ran. Whether the rebuilt A0 files equal the copies was not checked; the
-  stages run again if they differ.
 * Scan shift, reset and the other own checks were not run on the B0
   netlists.
