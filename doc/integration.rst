@@ -202,8 +202,9 @@ Revision  Sign-off                                    Open
 A0        SIGNOFF PASS, runs iwq_part_signoff_06 and  Flat hold at the fast corner, -10.2 ps on the east
           helvite_iwq_signoff_06, repeated from a     stops' fabric inputs when the port budgets count
           fresh clone (record rebuild_03)             from the mean over every register (run checks_05)
-B0        Selected checks pass (record b0_eco_02);    No whole sign-off run of either B0 configuration
-          no whole run                                and no fresh-clone run with the B0 steps
+B0        SIGNOFF PASS, runs iwq_part_b0_signoff_01   No ``make signoff`` with the B0 steps from a
+          and helvite_iwq_b0_signoff_01, in the       fresh clone, and no scan, SLVT or IR own check
+          working checkout                            on the B0 netlists
 ========  ==========================================  =================================================
 
 The ECO changed the cells in the table below (record b0_eco_02). The clock

@@ -16,6 +16,24 @@ helvite_iwq,setup_slack_ns,0.082514
 helvite_iwq,synth_cells,15446
 helvite_iwq,timed_endpoints,42411
 helvite_iwq,wire_length_um,1.23809e+06
+helvite_iwq_b0,bench_pair_port_lines_per_cycle,0.5
+helvite_iwq_b0,bench_port_lines_per_cycle,0.9995
+helvite_iwq_b0,bench_snoop_latency_cycles,8
+helvite_iwq_b0,bench_stop_lines_per_cycle,1
+helvite_iwq_b0,cell_area_um2,7145.76
+helvite_iwq_b0,core_area_um2,184469
+helvite_iwq_b0,die_area_um2,185587
+helvite_iwq_b0,eco_changed_pct,0.0817929
+helvite_iwq_b0,excepted_endpoints,650
+helvite_iwq_b0,exceptions,12
+helvite_iwq_b0,hold_slack_ns,0.007193
+helvite_iwq_b0,max_delays_ns,33.5295
+helvite_iwq_b0,period_ns,1.1765
+helvite_iwq_b0,power_mw,613.908
+helvite_iwq_b0,setup_slack_ns,0.082496
+helvite_iwq_b0,synth_cells,15446
+helvite_iwq_b0,timed_endpoints,42411
+helvite_iwq_b0,wire_length_um,1.23812e+06
 iwq_part,bench_pair_port_lines_per_cycle,0.5
 iwq_part,bench_port_lines_per_cycle,0.9995
 iwq_part,bench_snoop_latency_cycles,8
@@ -32,3 +50,20 @@ iwq_part,setup_slack_ns,0.172735
 iwq_part,synth_cells,20382
 iwq_part,timed_endpoints,23786
 iwq_part,wire_length_um,216938
+iwq_part_b0,bench_pair_port_lines_per_cycle,0.5
+iwq_part_b0,bench_port_lines_per_cycle,0.9995
+iwq_part_b0,bench_snoop_latency_cycles,8
+iwq_part_b0,bench_stop_lines_per_cycle,1
+iwq_part_b0,cell_area_um2,3824.96
+iwq_part_b0,core_area_um2,12947.6
+iwq_part_b0,die_area_um2,14009
+iwq_part_b0,eco_changed_pct,0.0918746
+iwq_part_b0,excepted_endpoints,0
+iwq_part_b0,exceptions,2
+iwq_part_b0,hold_slack_ns,0.009593
+iwq_part_b0,period_ns,1.1765
+iwq_part_b0,power_mw,73.8663
+iwq_part_b0,setup_slack_ns,0.172719
+iwq_part_b0,synth_cells,20382
+iwq_part_b0,timed_endpoints,23786
+iwq_part_b0,wire_length_um,216951
