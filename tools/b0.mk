@@ -49,7 +49,7 @@ B0_FORCE:
 #
 # $(1) stamp folder, $(2) stage, $(3) stage before, $(4) input files,
 # $(5) recipe
-define b0_stage
+define eco_stage
 $(1)/$(2).in: $(if $(3),$(1)/$(3).out) B0_FORCE
 	@mkdir -p $$(@D)
 	@set -o pipefail; { $(if $(3),cat $(1)/$(3).out;) sha256sum $(filter-out %.mk,$(4)) /dev/null; \
@@ -58,7 +58,7 @@ $(1)/$(2).in: $(if $(3),$(1)/$(3).out) B0_FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/$(2).out: $(1)/$(2).in
-	@echo "== b0 $(notdir $(patsubst %/stamps,%,$(1))) $(2)"
+	@echo "== eco $(patsubst $(BUILD)/%/stamps,%,$(1)) $(2)"
 	@start=$$$$(date +%s); \
 	{ $(5); } && \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(1)/times.txt
@@ -69,15 +69,16 @@ endef
 # Stages of a level
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) its B0 folder, $(3) its A0 folder, $(4) its flow make
-# call, $(5) signoff options that point the A0 configuration at the start,
-# $(6) extra final steps, $(7) clocks for the proof, $(8) libraries for the
-# proof, $(9) macro cells
-define b0_level
+# $(1) level, $(2) the ECO's folder, $(3) the start's folder, $(4) its flow
+# make call, $(5) signoff options that point the A0 configuration at the
+# start, $(6) extra final steps, $(7) clocks for the proof, $(8) libraries
+# for the proof, $(9) macro cells, $(10) the ECO's name, whose _ECO_AFTER,
+# _ECO_INPUTS and _ECO_VARS variables it reads
+define eco_level
 
 # Sign-off's own parasitics of the start layout, from a run of the A0
 # configuration that extracts and annotates alone
-$(call b0_stage,$(2)/stamps,parasitics,,\
+$(call eco_stage,$(2)/stamps,parasitics,,\
     $(3)/final/$(1).def $(B0_PROJECT)/signoff/$(1).toml,\
     rm -rf $(2)/a0_signoff && mkdir -p $(2) && \
     cd $(B0_PROJECT) && $(SIGNOFF) run signoff/$(1).toml --only parasitics -j $(NUM_CORES) $(5) \
@@ -85,24 +86,24 @@ $(call b0_stage,$(2)/stamps,parasitics,,\
     test -s $(2)/a0_signoff/parasitics/SS.spef && test -s $(2)/a0_signoff/parasitics/FF.spef)
 
 # Repairs, placement and routing on the start database, after the stage
-# and with the inputs and variables that $(1)_ECO_AFTER, _INPUTS and _VARS
-# give
-$(call b0_stage,$(2)/stamps,eco,$($(1)_ECO_AFTER),\
+# and with the inputs and variables that $(10)_ECO_AFTER, _INPUTS and
+# _VARS give
+$(call eco_stage,$(2)/stamps,eco,$($(10)_ECO_AFTER),\
     $(3)/final/$(1).odb $(B0_COMMON)/eco.tcl $(B0_PROJECT)/flow/$(1)/eco.mk \
-    $(B0_PROJECT)/flow/$(1)/config.mk $(B0_PROJECT)/constraints/$(1).sdc $($(1)_ECO_INPUTS),\
+    $(B0_PROJECT)/flow/$(1)/config.mk $(B0_PROJECT)/constraints/$(1).sdc $($(10)_ECO_INPUTS),\
     rm -rf $(2)/results $(2)/logs $(2)/reports $(2)/objects && \
     $(4) run RUN_SCRIPT=$(B0_COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco \
         ECO_START_DB=$(3)/final/$(1).odb ECO_SDC=$(B0_PROJECT)/constraints/$(1).sdc \
         ECO_PARASITICS=$(2)/a0_signoff/parasitics ECO_REPORT=$(2)/eco_counts.txt \
-        ECO_HOLD_ARGS="$(B0_HOLD_ARGS)" $($(1)_ECO_VARS))
+        ECO_HOLD_ARGS="$(B0_HOLD_ARGS)" $($(10)_ECO_VARS))
 
 # Final database, extraction and report, then the GDS merge, as at A0
-$(call b0_stage,$(2)/stamps,final,eco,,\
+$(call eco_stage,$(2)/stamps,final,eco,,\
     $(4) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
     $(6) $(4) do-gds)
 
 # Hand-off files, the abstract and each timing view in a session of its own
-$(call b0_stage,$(2)/stamps,handoff,final,$(B0_COMMON)/write_views.tcl,\
+$(call eco_stage,$(2)/stamps,handoff,final,$(B0_COMMON)/write_views.tcl,\
     rm -rf $(2)/final && mkdir -p $(2)/final && \
     for kind in def odb gds v spef sdc; do \
         cp $(2)/results/asap7/$(1)/base/6_final.$$$$kind $(2)/final/$(1).$$$$kind || exit 1; \
@@ -116,7 +117,7 @@ $(call b0_stage,$(2)/stamps,handoff,final,$(B0_COMMON)/write_views.tcl,\
 
 # Slew and slack before and after, each mode and corner in a session of its
 # own: the start with sign-off's parasitics, the ECO with its own extraction
-$(call b0_stage,$(2)/stamps,timing,handoff,$(B0_COMMON)/eco_timing.tcl,\
+$(call eco_stage,$(2)/stamps,timing,handoff,$(B0_COMMON)/eco_timing.tcl,\
     rm -f $(2)/timing_before.txt $(2)/timing_after.txt && \
     for mode in $(B0_MODES); do for corner in $(B0_CORNERS); do \
         spef=$(2)/a0_signoff/parasitics/SS.spef; \
@@ -133,7 +134,7 @@ $(call b0_stage,$(2)/stamps,timing,handoff,$(B0_COMMON)/eco_timing.tcl,\
 
 # eqcheck refuses paths through links and inputs in its own folder: it
 # runs in the build folder's real path, with its inputs one folder below
-$(call b0_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/eco_proof.sh $(3)/final/$(1).v,\
+$(call eco_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/eco_proof.sh $(3)/final/$(1).v,\
     proof=$$$$(realpath $(2))/eqcheck && rm -rf $$$$proof && mkdir -p $$$$proof/in && \
     cp $(3)/final/$(1).v $$$$proof/in/start.v && cp $(2)/final/$(1).v $$$$proof/in/eco.v && \
     LEVEL=$(1) PROOF_DIR=$$$$proof THREADS=$(NUM_CORES) CLOCKS="$(7)" LIBS="$(8)" \
@@ -141,7 +142,7 @@ $(call b0_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/eco_proof.sh $(3
     grep Verdict $$$$proof/proof.log)
 
 # Macros where the start had them, which [frozen] does not name alone
-$(call b0_stage,$(2)/stamps,macros,handoff,$(B0_PROJECT)/checks/macro_places.py $(3)/final/$(1).def,\
+$(call eco_stage,$(2)/stamps,macros,handoff,$(B0_PROJECT)/checks/macro_places.py $(3)/final/$(1).def,\
     $(PYTHON) $(B0_PROJECT)/checks/macro_places.py --start $(3)/final/$(1).def --final $(2)/final/$(1).def \
         $(foreach macro,$(9),--master $(macro)))
 
@@ -163,14 +164,14 @@ helvite_iwq_ECO_AFTER := flat
 helvite_iwq_ECO_INPUTS := $(B0_PART)/final/iwq_part_slow.lib $(B0_PART)/final/iwq_part_fast.lib
 helvite_iwq_ECO_VARS   := ECO_FLAT_HOLD=$(B0_TOP)/flat_start
 
-$(eval $(call b0_level,iwq_part,$(B0_PART),$(B0_PART_START),$(B0_PART_ORFS),\
-    -D part_build=$(B0_PART_START),,core_clk,$(B0_CELL_LIBS) $(MACRO_LIBS),fakeregfile_128x64))
+$(eval $(call eco_level,iwq_part,$(B0_PART),$(B0_PART_START),$(B0_PART_ORFS),\
+    -D part_build=$(B0_PART_START),,core_clk,$(B0_CELL_LIBS) $(MACRO_LIBS),fakeregfile_128x64,iwq_part))
 
 # The top's final DEF is written again with the keep-out's obstructions
-$(eval $(call b0_level,helvite_iwq,$(B0_TOP),$(B0_TOP_START),$(B0_TOP_ORFS),\
+$(eval $(call eco_level,helvite_iwq,$(B0_TOP),$(B0_TOP_START),$(B0_TOP_ORFS),\
     -D top_build=$(B0_TOP_START) -D part_views=$(B0_PART_START)/final,\
     $(B0_TOP_ORFS) run RUN_SCRIPT=$(B0_PROJECT)/flow/helvite_iwq/final_def.tcl RUN_LOG_NAME_STEM=6_final_def &&,\
-    core_clk pclk,$(B0_CELL_LIBS) $(B0_PART)/final/iwq_part_slow.lib,iwq_part))
+    core_clk pclk,$(B0_CELL_LIBS) $(B0_PART)/final/iwq_part_slow.lib,iwq_part,helvite_iwq))
 
 # ----------------------------------------------------------------------------
 # Flat timing of the start
@@ -179,23 +180,30 @@ $(eval $(call b0_level,helvite_iwq,$(B0_TOP),$(B0_TOP_START),$(B0_TOP_ORFS),\
 # Hold ends under this many ps in flat timing are listed for the top's ECO
 B0_FLAT_HOLD_ENDS := 20
 
-# The start top with the B0 partition, each mode and corner. The start is
-# expected to miss hold flat, so the run's verdict is not taken here, but
-# every session must have listed its hold ends.
-$(eval $(call b0_stage,$(B0_TOP)/stamps,flat,parasitics,\
-    $(B0_TOP_START)/final/helvite_iwq.v $(B0_TOP_START)/final/helvite_iwq.spef \
-    $(B0_PART)/final/iwq_part.v $(B0_PART)/final/iwq_part.spef $(B0_PROJECT)/constraints/helvite_iwq.sdc \
+# The start top with the partition that it will be timed with, each mode
+# and corner. The start is expected to miss hold flat, so the run's verdict
+# is not taken here, but every session must have listed its hold ends.
+#
+# $(1) the ECO's folder, $(2) revision, $(3) the start top's folder, $(4)
+# the partition's hand-off folder
+define eco_flat
+$(call eco_stage,$(1)/stamps,flat,parasitics,\
+    $(3)/final/helvite_iwq.v $(3)/final/helvite_iwq.spef \
+    $(4)/iwq_part.v $(4)/iwq_part.spef $(B0_PROJECT)/constraints/helvite_iwq.sdc \
     $(B0_PROJECT)/checks/flat_timing.py $(B0_PROJECT)/checks/flat_timing.tcl,\
-    rm -rf $(B0_TOP)/flat_start && mkdir -p $(B0_TOP)/flat_start && \
-    { SIGNOFF_REVISION=B0 FLAT_HOLD_ENDS=$(B0_FLAT_HOLD_ENDS) $(PYTHON) $(B0_PROJECT)/checks/flat_timing.py \
-        --stage routed --top-netlist $(B0_TOP_START)/final/helvite_iwq.v \
-        --top-spef $(B0_TOP_START)/final/helvite_iwq.spef --part-netlist $(B0_PART)/final/iwq_part.v \
-        --part-spef $(B0_PART)/final/iwq_part.spef --sdc $(B0_PROJECT)/constraints/helvite_iwq.sdc \
-        --out $(B0_TOP)/flat_start --jobs 2 > $(B0_TOP)/flat_start.log 2>&1 || true; } && \
+    rm -rf $(1)/flat_start && mkdir -p $(1)/flat_start && \
+    { SIGNOFF_REVISION=$(2) FLAT_HOLD_ENDS=$(B0_FLAT_HOLD_ENDS) $(PYTHON) $(B0_PROJECT)/checks/flat_timing.py \
+        --stage routed --top-netlist $(3)/final/helvite_iwq.v \
+        --top-spef $(3)/final/helvite_iwq.spef --part-netlist $(4)/iwq_part.v \
+        --part-spef $(4)/iwq_part.spef --sdc $(B0_PROJECT)/constraints/helvite_iwq.sdc \
+        --out $(1)/flat_start --jobs 2 > $(1)/flat_start.log 2>&1 || true; } && \
     for key in func_slow func_fast shift_slow shift_fast; do \
-        test -f $(B0_TOP)/flat_start/hold_ends_$$$$key.txt || { tail -5 $(B0_TOP)/flat_start.log; exit 1; }; \
+        test -f $(1)/flat_start/hold_ends_$$$$key.txt || { tail -5 $(1)/flat_start.log; exit 1; }; \
     done && \
-    grep '^flat_hold_wns' $(B0_TOP)/flat_start.log))
+    grep '^flat_hold_wns' $(1)/flat_start.log)
+endef
+
+$(eval $(call eco_flat,$(B0_TOP),B0,$(B0_TOP_START),$(B0_PART)/final))
 
 $(B0_TOP)/stamps/flat.in: $(B0_PART)/stamps/handoff.out
 
@@ -235,16 +243,16 @@ b0-power-sources: $(B0_PART)/stamps/handoff.out
 b0-power-sources-check: $(B0_PART)/stamps/handoff.out
 	$(PYTHON) $(B0_PROJECT)/flow/helvite_iwq/bumps.py $(B0_PART)/final/iwq_part.lef signoff/helvite_iwq_b0.toml --check
 
-# Both B0 configurations on the B0 build; B0_SIGNOFF_ARGS adds options such
-# as --only
+# Both B0 configurations on the B0 build, on SIGNOFF_CORES as at A0;
+# B0_SIGNOFF_ARGS adds options such as --only
 B0_SIGNOFF_ARGS ?=
 
 .PHONY: b0-signoff
 b0-signoff: b0-handoff b0-power-sources-check
 	status=0; \
-	$(SIGNOFF) run signoff/iwq_part_b0.toml -j $(NUM_CORES) -D part_build=$(B0_PART_START) -D b0_build=$(B0_PART) \
+	$(SIGNOFF) run signoff/iwq_part_b0.toml -j $(SIGNOFF_CORES) -D part_build=$(B0_PART_START) -D b0_build=$(B0_PART) \
 	    --out $(B0_OUT)/signoff/iwq_part $(B0_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/helvite_iwq_b0.toml -j $(NUM_CORES) -D top_build=$(B0_TOP_START) -D b0_build=$(B0_TOP) \
+	$(SIGNOFF) run signoff/helvite_iwq_b0.toml -j $(SIGNOFF_CORES) -D top_build=$(B0_TOP_START) -D b0_build=$(B0_TOP) \
 	    -D part_views=$(B0_PART)/final -D part_signoff=$(B0_OUT)/signoff/iwq_part/report.json \
 	    --out $(B0_OUT)/signoff/helvite_iwq $(B0_SIGNOFF_ARGS) || status=1; \
 	exit $$status
@@ -253,10 +261,26 @@ b0-signoff: b0-handoff b0-power-sources-check
 # Targets
 # ----------------------------------------------------------------------------
 
+# The own checks that follow the netlists and sign-off's figures, on the B0
+# hand-off and the B0 sign-off runs: scan shift through every chain, SLVT
+# share, IR split
+.PHONY: b0-own-checks
+b0-own-checks: b0-handoff
+	$(MAKE) --no-print-directory -k checks-scan checks-slvt checks-ir \
+	    CHECK_PART_FINAL=$(B0_PART)/final CHECK_TOP_FINAL=$(B0_TOP)/final CHECKS_OUT=$(B0_OUT)/checks \
+	    CHECK_PART_REPORT=$(B0_OUT)/signoff/iwq_part/report.json \
+	    CHECK_TOP_REPORT=$(B0_OUT)/signoff/helvite_iwq/report.json
+
 .PHONY: iwq_part-b0 iwq_part-b0-check top-b0 top-b0-check b0-handoff b0-checks
 iwq_part-b0:       $(B0_PART)/stamps/handoff.out
 iwq_part-b0-check: $(B0_PART)/stamps/timing.out $(B0_PART)/stamps/eqcheck.out $(B0_PART)/stamps/macros.out
 top-b0:            $(B0_TOP)/stamps/handoff.out
 top-b0-check:      $(B0_TOP)/stamps/timing.out $(B0_TOP)/stamps/eqcheck.out $(B0_TOP)/stamps/macros.out
 b0-handoff:        iwq_part-b0 top-b0
-b0-checks:         iwq_part-b0-check top-b0-check b0-counts b0-flat
+b0-checks:         iwq_part-b0-check top-b0-check b0-counts b0-flat b0-own-checks
+
+# ----------------------------------------------------------------------------
+# The top's A0 closing ECO, on the same stages
+# ----------------------------------------------------------------------------
+
+include $(B0_PROJECT)/tools/close.mk

@@ -14,6 +14,7 @@ TOP_RESULTS    ?= $(TOP_ORFS)/results/asap7/helvite_iwq/base
 TOP_LOGS       ?= $(TOP_ORFS)/logs/asap7/helvite_iwq/base
 TOP_STAMPS     ?= $(TOP_BUILD)/stamps
 TOP_FINAL      ?= $(TOP_BUILD)/final
+TOP_CLOSE      ?= $(TOP_BUILD)/close
 TOP_THREADS    ?= 4
 
 TOP_RTL        ?= $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.sv $(TOP_ROOT)/rtl/top/*.sv))
@@ -155,22 +156,24 @@ $(eval $(call top_stage,6_final,5_3_fillcell,$(TOP_FLOW)/final_report.tcl $(TOP_
     $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/final_def.tcl RUN_LOG_NAME_STEM=6_final_def && \
     $(TOP_ORFS_MAKE) do-gds))
 
-# The names that signoff/helvite_iwq.toml reads
-# The abstract and each corner's timing view in a session of their own,
-# from the final SDC without its driving cells, as at the partition. The
-# crossing exceptions that the views cannot carry go beside them.
-$(eval $(call top_stage,handoff,6_final,$(TOP_COMMON)/write_views.tcl $(ROOT)/constraints/helvite_iwq_integration.sdc,,\
-    rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
+# The routed database, from which the closing ECO of close.mk starts
+$(eval $(call top_stage,routed,6_final,,,\
+    rm -rf $(TOP_BUILD)/routed && mkdir -p $(TOP_BUILD)/routed/final && \
     for kind in def odb gds v spef sdc; do \
-        cp $(TOP_RESULTS)/6_final.$$$$kind $(TOP_FINAL)/helvite_iwq.$$$$kind || exit 1; \
+        cp $(TOP_RESULTS)/6_final.$$$$kind $(TOP_BUILD)/routed/final/helvite_iwq.$$$$kind || exit 1; \
     done && \
-    cp $(ROOT)/constraints/helvite_iwq_integration.sdc $(TOP_FINAL)/ && \
-    grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_FINAL)/helvite_iwq_views.sdc && \
-    for view in abstract slow typical fast; do \
-        $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_COMMON)/write_views.tcl RUN_LOG_NAME_STEM=final_$$$$view \
-            VIEW=$$$$view VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-            VIEW_SDC=$(TOP_FINAL)/helvite_iwq_views.sdc VIEWS_DIR=$(TOP_FINAL) || exit 1; \
-    done))
+    ln -s ../synth $(TOP_BUILD)/routed/synth))
+
+# The names that signoff/helvite_iwq.toml reads: the closing ECO's database,
+# GDS, netlist, SPEF, SDC, abstract and timing views (each corner in a
+# session of its own, from the SDC without its driving cells), and beside
+# them the crossing exceptions that the views cannot carry
+$(eval $(call top_stage,handoff,routed,$(TOP_CLOSE)/stamps/handoff.out $(ROOT)/constraints/helvite_iwq_integration.sdc,,\
+    rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
+    cp $(TOP_CLOSE)/final/* $(TOP_FINAL)/ && \
+    cp $(ROOT)/constraints/helvite_iwq_integration.sdc $(TOP_FINAL)/))
+
+$(TOP_STAMPS)/handoff.in: $(TOP_CLOSE)/stamps/handoff.out
 
 # Picture of the routed top; the router draws none, openroad reads the DEF
 $(eval $(call top_stage,picture,handoff,$(TOP_FLOW)/place_picture.tcl,,\
@@ -186,7 +189,7 @@ $(eval $(call top_stage,picture,handoff,$(TOP_FLOW)/place_picture.tcl,,\
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route \
-        top-final top-handoff top-picture
+        top-final top-routed top-handoff top-picture
 top-synth:        $(TOP_STAMPS)/synth.out
 top-floorplan:    $(TOP_STAMPS)/2_4_floorplan_pdn.out
 top-place:        $(TOP_STAMPS)/3_5_place_dp.out
@@ -195,6 +198,7 @@ top-cts:          $(TOP_STAMPS)/4_1_cts.out
 top-grt:          $(TOP_STAMPS)/5_1_grt.out
 top-route:        $(TOP_STAMPS)/5_3_fillcell.out
 top-final:        $(TOP_STAMPS)/6_final.out
+top-routed:       $(TOP_STAMPS)/routed.out
 top-handoff:      $(TOP_STAMPS)/handoff.out
 top-picture:      $(TOP_STAMPS)/picture.out
 
@@ -225,10 +229,10 @@ top-keepout-route: top-place-repair
 	grep "FLW-093" $(TOP_BUILD)/keepout_route.log
 
 # Clock arrival at the top's registers and the partitions' clock pins of
-# the final database, one session a corner
+# the hand-off database, one session a corner
 top-clock-report: top-handoff
 	for corner in slow fast; do \
 	    $(TOP_ORFS_MAKE) run RUN_SCRIPT=$(TOP_FLOW)/report_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
-	        CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
-	        CLOCK_SDC=$(TOP_RESULTS)/6_final.sdc || exit 1; \
+	        CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_FINAL)/helvite_iwq.odb CLOCK_SPEF=$(TOP_FINAL)/helvite_iwq.spef \
+	        CLOCK_SDC=$(TOP_FINAL)/helvite_iwq.sdc || exit 1; \
 	done
