@@ -33,8 +33,9 @@ place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from synthesis to GDS, sign-off of the partition and then the
-# top, the project's own checks, then sign-off and checks of the B0 ECO.
+# Every level from synthesis to GDS, with the top's A0 closing ECO, sign-off
+# of the partition and then the top, the project's own checks and the
+# closing ECO's proof, then sign-off and checks of the B0 ECO.
 # Every step runs; the target fails if any of them failed. SIGNOFF_ARGS adds
 # options to every sign-off run, such as --record to write their figures to
 # runs/signoff.csv.
@@ -47,6 +48,7 @@ signoff: handoff power-sources-check
 	$(SIGNOFF) run signoff/iwq_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory top-close-check || status=1; \
 	$(MAKE) --no-print-directory b0-signoff B0_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHECKS_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_OUT    := $(CHECKS_ROOT)/build/checks
+CHECKS_OUT    ?= $(CHECKS_ROOT)/build/checks
 CHECKS_PYTHON ?= python3
 CHECKS_JOBS   ?= 3
 FLOW_HOME     ?= /opt/orfs/flow
@@ -13,7 +13,13 @@ export FLOW_HOME
 # Inputs
 # ----------------------------------------------------------------------------
 
-CHECK_PART_FINAL := $(CHECKS_ROOT)/build/iwq_part/final
+# Each revision's hand-off folders and sign-off reports; B0's own checks
+# name theirs on make's command line
+CHECK_PART_FINAL  ?= $(CHECKS_ROOT)/build/iwq_part/final
+CHECK_TOP_FINAL   ?= $(CHECKS_ROOT)/build/helvite_iwq/final
+CHECK_PART_REPORT ?= $(CHECKS_ROOT)/build/signoff/iwq_part/report.json
+CHECK_TOP_REPORT  ?= $(CHECKS_ROOT)/build/signoff/helvite_iwq/report.json
+
 CHECK_PART_V     := $(CHECK_PART_FINAL)/iwq_part.v
 CHECK_PART_SPEF  := $(CHECK_PART_FINAL)/iwq_part.spef
 CHECK_PART_DEF   := $(CHECK_PART_FINAL)/iwq_part.def
@@ -22,7 +28,6 @@ CHECK_TOP_RTL    := $(CHECK_PART_RTL) $(sort $(wildcard $(CHECKS_ROOT)/rtl/top/*
 
 # The routed top once its hand-off is there, else the placed top with wires
 # estimated from the placement
-CHECK_TOP_FINAL  := $(CHECKS_ROOT)/build/helvite_iwq/final
 CHECK_TOP_PLACED := $(CHECKS_ROOT)/build/helvite_iwq/orfs/results/asap7/helvite_iwq/base/3_6_place_repair_timing.odb.def
 ifneq ($(wildcard $(CHECK_TOP_FINAL)/helvite_iwq.v),)
 CHECK_TOP_STAGE  := routed
@@ -107,8 +112,8 @@ checks-hold: $(CHECK_TOP_V)
 	$(call run_check,$(CHECK_TARGETS) hold --part-netlist $(CHECK_PART_V) --top-netlist $(CHECK_TOP_V),hold)
 
 checks-ir:
-	$(call run_check,$(CHECK_TARGETS) ir --part-report $(CHECKS_ROOT)/build/signoff/iwq_part/report.json \
-	    --top-report $(CHECKS_ROOT)/build/signoff/helvite_iwq/report.json,ir_drop)
+	$(call run_check,$(CHECK_TARGETS) ir --part-report $(CHECK_PART_REPORT) \
+	    --top-report $(CHECK_TOP_REPORT),ir_drop)
 
 # Clock tree reports of each level's final database, at both corners; the
 # reports are made first, so that a rebuild from a clean checkout has them
@@ -117,7 +122,7 @@ checks-clock: iwq_part-clock-report top-clock-report
 	    --part-clock $(CHECKS_ROOT)/build/iwq_part/logs/asap7/iwq_part/base/clock_tree_CORNER.log \
 	    --part-db $(CHECKS_ROOT)/build/iwq_part/results/asap7/iwq_part/base/6_final.odb \
 	    --top-clock $(CHECKS_ROOT)/build/helvite_iwq/orfs/logs/asap7/helvite_iwq/base/clock_tree_CORNER.log \
-	    --top-db $(CHECKS_ROOT)/build/helvite_iwq/orfs/results/asap7/helvite_iwq/base/6_final.odb,clock_tree)
+	    --top-db $(CHECK_TOP_FINAL)/helvite_iwq.odb,clock_tree)
 
 checks-snoop:
 	$(call run_check,$(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/snoop_latency.py --view rtl --ports $(CHECK_PART_V) \
