@@ -37,3 +37,4 @@ helvite_iwq_route_12,helvite_iwq,final,-53.7,-101.5,12.1,0,0,7508.7,64.4,d6600b3
 helvite_iwq_route_13,helvite_iwq,final,-7.4,0,10.2,0,0,7834.3,64.8,d6600b3
 helvite_iwq_route_14,helvite_iwq,final,82.5,0,12.2,0,0,7142.8,64.7,b8cde23
 helvite_iwq_route_15,helvite_iwq,final,-26.2,0,8.8,0,0,8075.8,65.4,b8cde23
+helvite_iwq_close_01,helvite_iwq,eco,52.5,0,12.3,0,0,7144.5,64.7,3371f7e

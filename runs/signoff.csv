@@ -20,10 +20,10 @@ helvite_iwq_b0,bench_pair_port_lines_per_cycle,0.5
 helvite_iwq_b0,bench_port_lines_per_cycle,0.9995
 helvite_iwq_b0,bench_snoop_latency_cycles,8
 helvite_iwq_b0,bench_stop_lines_per_cycle,1
-helvite_iwq_b0,cell_area_um2,7145.76
+helvite_iwq_b0,cell_area_um2,7145.25
 helvite_iwq_b0,core_area_um2,184469
 helvite_iwq_b0,die_area_um2,185587
-helvite_iwq_b0,eco_changed_pct,0.0817929
+helvite_iwq_b0,eco_changed_pct,0.0261763
 helvite_iwq_b0,excepted_endpoints,650
 helvite_iwq_b0,exceptions,12
 helvite_iwq_b0,hold_slack_ns,0.007193
