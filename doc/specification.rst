@@ -655,6 +655,16 @@ partitions, which counts the port budgets from the mean arrival over every
 register of the block. That reads the top's fabric inputs 10 to 20 ps later
 than the top's own timing does.
 
+The routed A0 top takes the same script once, with the A0 constraints,
+before its hand-off (the A0 closing ECO). Flat timing of the routed top
+missed hold at the fast corner by up to 10.2 ps on the east stops' fabric
+inputs, which the top's own timing gives 11 to 22 ps, and the closing ECO
+repairs those ends to their flat slack with delay buffers, the clock tree
+held and every other cell locked (record helvite_iwq_close_01: 26 buffers
+added and 7 cells resized). The A0 hand-off, the A0 sign-off and the B0 ECO
+all start from its database, and the equivalence checker proves its netlist
+equal to the routed one. The partition takes no closing ECO.
+
 At most 3% of instances may be added, resized or moved, and the ECO reports
 each count. The margins that A0 must carry are derived as follows. Each
 partition has about 800 timed macro inputs (10 macros, each with 64 data, 14
