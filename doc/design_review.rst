@@ -144,8 +144,11 @@ macro reads.
        +9.1 ps or more across the partition boundary, but +4.5 ps on the
        fabric input ``fab3_snp_addr[32]`` into a top register, under B0's
        extra 5 ps (open for the ECO). The partition's 15 scan nets over
-       110 ps (worst 123.7 ps) are neither broadcast nor spine nets. The B0
-       ECO run has not been made
+       110 ps (worst 123.7 ps) are neither broadcast nor spine nets. On the
+       52% layouts the B0 ECO changed 25 cells of each partition and 16 of
+       the top, 216 of the block's 278,654 (0.08% against the 3% budget,
+       record b0_eco_03), and both B0 levels passed sign-off (record
+       release_01)
    * - R13
      - The credit loop from a partition's request output register through the
        top's request buffer and back is four cycles. With two-entry buffers a

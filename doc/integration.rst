@@ -36,8 +36,11 @@ port's own logic should face that stretch of the north or south edge.
 2 Deliverables
 ==============
 
-Both revisions are delivered. A0 is the design as closed. B0 is A0 after the
-hold and slew ECO for the B0 stepping, with the same RTL, clock tree, macros,
+Both revisions are delivered, as release 1.0. A0 is the design as closed:
+the partition as routed, and the top as routed and then mended by a closing
+ECO of 26 delay buffers and 7 resized cells on hold ends that only flat
+timing across the partitions sees (Helvite-IWQ specification, section 10).
+B0 is A0 after the hold and slew ECO for the B0 stepping, with the same RTL, clock tree, macros,
 pins and outline (Helvite-IWQ specification, section 10). The deliverables of
 each revision are listed in the table below.
 
@@ -50,7 +53,7 @@ Netlists                        Partition and top, final               Partition
 Constraints                     ``func`` and ``shift`` modes           Same, with B0 hold and slew limits
 Sign-off configurations         ``iwq_part``, ``helvite_iwq``          ``iwq_part_b0``, ``helvite_iwq_b0``
 Views                           LEF, Liberty, SPEF, SDC                LEF, Liberty, SPEF, SDC
-ECO counts                                                             Cells added, resized and moved, each level
+ECO counts                      The top's closing ECO                  Cells added, resized and moved, each level
 ==============================  =====================================  ==========================================
 
 There is one Liberty view for each sign-off corner (SS, TT and FF). The ECO may
@@ -91,8 +94,8 @@ before the response, which may be before the response arrives.
 The port budgets that the chip must meet at the block's pins are given in
 Helvite-IWQ specification, section 8.1. They count from the mean clock
 arrival at the top's registers, 494.0 ps after the ``core_clk`` pin at SS
-and 293.5 ps at FF, with 22.0 ps and 15.0 ps of skew (run checks_05). Each port is registered inside the
-block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
+and 293.5 ps at FF, with 22.0 ps and 15.0 ps of skew (record release_01).
+Each port is registered inside the block, apart from the reset gating of Helvite-IWQ interface, section 7.1.
 
 4 Power
 =======
@@ -109,8 +112,8 @@ The static IR-drop limit is 3% a rail inside the block, measured from the bump
 points. It is divided as 1.0% inside each partition and 2.0% in the top, because
 the two drops add. The drop ahead of the bumps belongs to the chip. Each of the
 80 macros is counted at 2 mW. The block's power at the workload's activity is
-613.9 mW at TT (run helvite_iwq_signoff_06), and its static drop is 1.46% on
-VDD and 1.20% on VSS in the top, 0.80% inside a partition.
+613.9 mW at TT (record release_01, A0 and B0 alike), and its static drop is
+1.46% on VDD and 1.20% on VSS in the top, 0.80% inside a partition.
 
 5 Keep-out and routing layers
 =============================
@@ -130,21 +133,24 @@ block's power mesh.
 ============
 
 The repository builds from its own checkout and the installed tools, with the
-make targets below. ``make signoff`` without the B0 steps has been run
-whole from a fresh clone beside the locked limits (record rebuild_03, 88
-minutes on 12 cores). The B0 steps joined it afterwards and have not yet run
-in it from a fresh clone.
+make targets below. ``make signoff`` has been run whole from a fresh clone
+beside the locked limits, the closing and B0 ECOs included (record
+release_01, 189 minutes with 8 threads for the layouts and 12 for
+sign-off), and repeated the hand-off files of the working build.
 
 ====================  ======================================================================
 Target                Result
 ====================  ======================================================================
-``make``              Every level of both revisions to GDS, and the hand-off views
+``make``              Every level of both revisions to GDS, the top's A0 closing ECO
+                      included, and the hand-off views
 ``make signoff``      Every level rebuilt from a clean checkout to GDS, the B0 ECO included,
                       then sign-off of all four configurations and the own checks
 ``make model``        The protocol models, outside continuous integration
 ``make b0-handoff``   Both levels' B0 ECO on the A0 hand-off, into ``build/b0/*/final``
-``make b0-checks``    The B0 reports, equivalence with A0, macro places, cell counts and
-                      flat timing
+``make b0-checks``    The B0 reports, equivalence with A0, macro places, cell counts,
+                      flat timing, scan shift, SLVT share and IR split
+``make top-close``    The top's A0 closing ECO, into ``build/helvite_iwq/close/final``,
+                      from which the top's A0 hand-off is copied
 ``make b0-signoff``   Both B0 sign-off configurations on the B0 build
 ====================  ======================================================================
 
@@ -194,26 +200,35 @@ that corner's libraries alone, and the integration SDC. The B0 views of both
 levels, made the same way from the ECO's databases, go into
 ``build/b0/iwq_part/final`` and ``build/b0/helvite_iwq/final``.
 
-Each revision's sign-off runs and open items are listed in the table below.
+Each revision's sign-off is listed in the table below. Both come from one
+``make signoff`` in a fresh clone of commit ``66d9939`` (record
+release_01).
 
-========  ==========================================  =================================================
-Revision  Sign-off                                    Open
-========  ==========================================  =================================================
-A0        SIGNOFF PASS, runs iwq_part_signoff_06 and  Flat hold at the fast corner, -10.2 ps on the east
-          helvite_iwq_signoff_06, repeated from a     stops' fabric inputs when the port budgets count
-          fresh clone (record rebuild_03)             from the mean over every register (run checks_05)
-B0        SIGNOFF PASS, runs iwq_part_b0_signoff_01   No ``make signoff`` with the B0 steps from a
-          and helvite_iwq_b0_signoff_01, in the       fresh clone, and no scan, SLVT or IR own check
-          working checkout                            on the B0 netlists
-========  ==========================================  =================================================
+========  =================================================  ================================================
+Revision  Sign-off                                           Own checks
+========  =================================================  ================================================
+A0        SIGNOFF PASS ``iwq_part`` and ``helvite_iwq``,     All pass: scan shift, reset, flat timing (hold
+          lock and record judged                             +3.2 ps at FF), utilization, SLVT, hold buffers,
+                                                             IR, clocks, snoop latency, integration SDC;
+                                                             closing ECO proved equal to the routed top
+B0        SIGNOFF PASS ``iwq_part_b0`` and                   All pass: flat timing with B0's 10 ps (hold
+          ``helvite_iwq_b0``, lock and record judged         +3.2 ps at FF), ECO counts, hold buffers, scan
+                                                             shift, SLVT, IR, macro places; B0 proved equal
+                                                             to A0 at both levels
+========  =================================================  ================================================
 
-The ECO changed the cells in the table below (record b0_eco_02). The clock
-tree, macros, pins and outline are those of A0.
+The open items of the release are listed in Helvite-IWQ release notes,
+section 5: none of them is a sign-off miss.
 
-=============  =========  =====  =======  =====  =======  ======
-Level          Cells      Added  Resized  Moved  Removed  Share
-=============  =========  =====  =======  =====  =======  ======
-iwq_part       27,193     18     7        0      0        0.09%
-helvite_iwq    61,084     46     4        0      0        0.08%
-Block          278,628    190    60       0      0        0.09%
-=============  =========  =====  =======  =====  =======  ======
+The ECOs changed the cells in the table below (records helvite_iwq_close_01
+and b0_eco_03). The top's B0 counts are against its closed A0 database. The
+clock tree, macros, pins and outline are those of the routed A0 layouts.
+
+===========================  =========  =====  =======  =====  =======  ======
+ECO and level                Cells      Added  Resized  Moved  Removed  Share
+===========================  =========  =====  =======  =====  =======  ======
+A0 closing, helvite_iwq      61,084     26     7        0      0        0.05%
+B0, iwq_part                 27,193     18     7        0      0        0.09%
+B0, helvite_iwq              61,110     14     2        0      0        0.03%
+B0, block                    278,654    158    58       0      0        0.08%
+===========================  =========  =====  =======  =====  =======  ======

@@ -38,3 +38,7 @@ helvite_iwq_route_13,helvite_iwq,final,-7.4,0,10.2,0,0,7834.3,64.8,d6600b3
 helvite_iwq_route_14,helvite_iwq,final,82.5,0,12.2,0,0,7142.8,64.7,b8cde23
 helvite_iwq_route_15,helvite_iwq,final,-26.2,0,8.8,0,0,8075.8,65.4,b8cde23
 helvite_iwq_close_01,helvite_iwq,eco,52.5,0,12.3,0,0,7144.5,64.7,3371f7e
+release_01,iwq_part,final,172.7,0,14.6,0,0,3823.6,51.8,66d9939
+release_01,helvite_iwq,eco,82.5,0,12.2,0,0,7144.4,64.7,66d9939
+release_01,iwq_part_b0,eco,172.7,0,9.6,0,0,3825.0,51.8,66d9939
+release_01,helvite_iwq_b0,eco,82.5,0,7.2,0,0,7145.2,64.7,66d9939

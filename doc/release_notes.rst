@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. release_notes.rst    Release notes of Helvite-IWQ
+.. ===========================================================================
+
+===========================
+Helvite-IWQ release notes
+===========================
+
+1 Release 1.0
+=============
+
+Release 1.0 delivers both revisions of Helvite-IWQ, A0 as closed and B0
+after the hold and slew ECO, at both levels, ``iwq_part`` and
+``helvite_iwq``, on the 52% outline. It was signed off by one ``make
+signoff`` from a fresh clone of commit ``66d9939``, beside the locked
+limits and with an empty build folder (record release_01). Every figure in
+these notes comes from that run.
+
+2 Delivered
+===========
+
+``make`` builds every item below from the repository and the installed
+tools. Nothing in the list is committed; the repository holds the scripts,
+constraints and sign-off configurations that make them.
+
+=============================  ====================================  ====================================
+Item                           A0                                    B0
+=============================  ====================================  ====================================
+Partition                      ``build/iwq_part/final``              ``build/b0/iwq_part/final``
+Top (block)                    ``build/helvite_iwq/final``           ``build/b0/helvite_iwq/final``
+Files of each level            Database, DEF, GDS (the top's with    The same, after the ECO
+                               the partitions merged), abstract
+                               LEF, netlist, SPEF, SDC, slow,
+                               typical and fast Liberty
+Chip SDC for the crossings     ``helvite_iwq_integration.sdc``       The same file
+                               beside the top's views
+Sign-off configurations        ``signoff/iwq_part.toml``,            ``signoff/iwq_part_b0.toml``,
+                               ``signoff/helvite_iwq.toml``          ``signoff/helvite_iwq_b0.toml``
+ECO counts                     ``build/helvite_iwq/close/``          ``build/b0/eco_counts.txt``
+                               ``eco_counts.txt`` (closing ECO)
+=============================  ====================================  ====================================
+
+Each Liberty view was written in a session of its own with that corner's
+libraries alone, from the final SDC without its driving cells. Helvite-IWQ
+integration notes give the clocking and reset rules and the port budgets
+(section 3), the rebuild targets (section 6), the exceptions that the views
+cannot carry (section 7) and each revision's status and ECO counts (section
+8).
+
+3 Sign-off
+==========
+
+``make signoff NUM_CORES=8 TOP_THREADS=8 SIGNOFF_CORES=12`` ran with an
+empty ``HOME`` from 20:32 to 23:42 (189 minutes). It rebuilt the
+partition and the top from the RTL, ran the top's A0 closing ECO and the B0
+ECO of both levels, then the four sign-off configurations and the own
+checks of both revisions. Each sign-off run judged ``lock`` against the
+locked limits beside the clone and ``record`` against ``runs/signoff.csv``,
+and each said SIGNOFF PASS:
+
+====================  ==========================  ====================================================
+Configuration         Verdict                     Not applicable, with the reason
+====================  ==========================  ====================================================
+``iwq_part``          SIGNOFF PASS, 29 passed     frozen (nothing frozen at A0), antenna (the kit has
+                                                  no antenna rules), rebuilt (no view listed), levels
+                                                  (no hardened block inside), faults (none listed)
+``helvite_iwq``       SIGNOFF PASS, 30 passed     frozen, antenna, rebuilt, faults
+``iwq_part_b0``       SIGNOFF PASS, 30 passed     antenna, rebuilt, levels, faults
+``helvite_iwq_b0``    SIGNOFF PASS, 31 passed     antenna, rebuilt, faults
+====================  ==========================  ====================================================
+
+Every own check that ran passed. On A0: scan shift through the 4 chains
+of the partition and the 36 of the block, control outputs known after
+reset (RTL and netlist, both levels), flat timing across the hierarchy in
+both modes at both corners, partition utilization, SLVT share, hold-buffer
+share, IR split, clock insertion and skew, the partition's snoop latency
+and the integration SDC. On B0: flat timing with the B0 constraints, the
+ECO counts, hold-buffer share, scan shift, SLVT share, IR split and macro
+places. The reset, utilization, clock, snoop and integration checks were
+not run on the B0 netlists; the ECO leaves the RTL, the clock tree and the
+partition's outline as they are. The equivalence checker proved the top's
+closed A0 netlist equal to its routed netlist, and each level's B0 netlist
+equal to its A0 netlist, register by register (exit 0 each).
+
+The clone's hand-off DEF, netlist and Liberty views of both revisions and
+levels equal the working build's byte for byte, and its GDS files differ
+only in the date fields of their library and structure records.
+
+4 Figures
+=========
+
+Each figure below is sign-off's unless the run names an own check.
+
+============================================  ================  ================  ================
+Figure                                        Limit             A0                B0
+============================================  ================  ================  ================
+Partition setup / hold WNS (SS / FF)          0 or better       +172.7 / +14.6    +172.7 / +9.6
+Top setup / hold WNS (SS / FF)                0 or better       +82.5 / +12.2     +82.5 / +7.2
+Flat setup / hold WNS (own check)             0 or better       +70.7 / +3.2      +70.7 / +3.2
+Hold uncertainty                              A0 5, B0 10 ps    5 ps              10 ps
+Worst transition, partition / top             A0 160, B0 110    114.9 / 107.1     101.9 / 107.1
+Die area, partition / block (um2)             14,010 / 185,770  14,009 / 185,587  14,009 / 185,587
+Partition utilization (own check)             52% +/- 0.5       51.8%             51.8%
+Static IR drop, partition / top               1.0% / 2.0%       0.80% / 1.46%     0.80% / 1.46%
+Power at the workload, TT                                       613.9 mW          613.9 mW
+Hold buffers, share of cell area (own check)  under 8%          2.57%             2.57%
+SLVT share of cells (own check)               at most 28%       2.47%             2.47%
+ECO cells, share of the block (own check)     at most 3%        0.012% (33)       0.08% (216)
+============================================  ================  ================  ================
+
+The A0 ECO share is the closing ECO's 33 cells of the top over the
+block's 278,628 cells before it; the B0 share is against the closed A0
+database. Slacks are in ps.
+
+5 Open items
+============
+
+None of the items below is a sign-off miss; each is also in the README.
+
+- Mutant survivor: the free decode of snoop entry 121, held at 1, frees the
+  entry in its launch window, where no pin, snoop or macro read differs
+  from the design. A directed probe with snoops at each launch was tried;
+  the mutation rates stay above their bars (95% of control mutants).
+- Power: the record macros are read in every cycle that a port holds a
+  line, 1.5 times the reads that the workload needs (design review, R18).
+  Gating them is an RTL change after the freeze, and was not made.
+- The top's flow is sensitive to small input changes through its repair
+  after global routing (setup moved 50 to 110 ps in routing runs 10 to 15,
+  record helvite_iwq_route_09). The released layouts repeat byte for byte
+  from a clean checkout; a change to the top should be judged at global
+  route.
+- Estimates: the register files have a typical-only timing view, derated
+  by 10%, no layout and no power model beyond 2 mW each, so paths through
+  them, their power and the IR drop near them are estimates.
+- Coverage of the decks: sign-off's DRC ran the kit's deck on a drawn
+  sample of windows (36 of 153 in the partition, 378 of 1,890 in the top);
+  LVS traced the GDS's metal and vias to the cells' pins, since the kit has
+  no LVS deck (at the top, the partitions were traced to their pins, each
+  having been checked in its own run); the kit
+  has no antenna rules.
+- The release run's sign-off was made without ``--release``, whose bars
+  add, for these configurations, that nothing may be open and that no
+  extra bench counts; none of the configurations has an extra bench. After
+  the pending list was emptied, both A0 configurations were run again with
+  ``--release`` on the clone's build, and both said SIGNOFF PASS with the
+  same figures (record release_01, section 5). The B0 configurations were
+  not run with ``--release``, for want of time before this release.
