@@ -132,9 +132,15 @@ report as the partition's (``--out build/signoff/release_helvite_iwq``)::
     SIGNOFF PASS helvite_iwq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both reports say ``release: true``, with the setup and hold figures of the
-runs above (+172.7 / +14.6 ps and +82.5 / +12.2 ps). The B0 configurations
-were not run with ``--release``: the time before this release did not allow another
-70 minutes of sign-off.
+runs above (+172.7 / +14.6 ps and +82.5 / +12.2 ps). At commit ``a99609c``
+the B0 partition's configuration was run the same way (``--out
+build/signoff/release_iwq_part_b0``)::
+
+    SIGNOFF PASS iwq_part_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``release: true`` and +172.7 / +9.6 ps. ``helvite_iwq_b0`` was not
+run with ``--release``: the time before this release did not allow another
+50 minutes of sign-off.
 
 A dry run of continuous integration on commit ``6a10c5f`` (another fresh
 clone, empty ``HOME``, 4 cores beside the top's release run) passed in 44
