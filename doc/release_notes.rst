@@ -141,8 +141,6 @@ None of the items below is a sign-off miss; each is also in the README.
 - The release run's sign-off was made without ``--release``, whose bars
   add, for these configurations, that nothing may be open and that no
   extra bench counts; none of the configurations has an extra bench. After
-  the pending list was emptied, both A0 configurations and ``iwq_part_b0``
-  were run again with ``--release`` on the clone's build, and each said
-  SIGNOFF PASS with the same figures (record release_01, section 5).
-  ``helvite_iwq_b0`` was not run with ``--release``, for want of time
-  before this release.
+  the pending list was emptied, all four configurations were run again
+  with ``--release`` on the clone's build, and each said SIGNOFF PASS with
+  the same figures (record release_01, section 5).

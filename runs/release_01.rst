@@ -138,9 +138,13 @@ build/signoff/release_iwq_part_b0``)::
 
     SIGNOFF PASS iwq_part_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-with ``release: true`` and +172.7 / +9.6 ps. ``helvite_iwq_b0`` was not
-run with ``--release``: the time before this release did not allow another
-50 minutes of sign-off.
+with ``release: true`` and +172.7 / +9.6 ps, and then the B0 top's, with
+that report as the partition's (``--out
+build/signoff/release_helvite_iwq_b0``)::
+
+    SIGNOFF PASS helvite_iwq_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``release: true`` and +82.5 / +7.2 ps.
 
 A dry run of continuous integration on commit ``6a10c5f`` (another fresh
 clone, empty ``HOME``, 4 cores beside the top's release run) passed in 44
