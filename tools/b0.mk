@@ -73,15 +73,17 @@ endef
 # make call, $(5) signoff options that point the A0 configuration at the
 # start, $(6) extra final steps, $(7) clocks for the proof, $(8) libraries
 # for the proof, $(9) macro cells, $(10) the ECO's name, whose _ECO_AFTER,
-# _ECO_INPUTS and _ECO_VARS variables it reads
+# _ECO_INPUTS and _ECO_VARS variables it reads, with _ECO_CONFIG (the start's
+# sign-off configuration, else the level's), _ECO_PROOF and _ECO_TIMING_VARS
+# (for the ECO's timing report)
 define eco_level
 
 # Sign-off's own parasitics of the start layout, from a run of the A0
 # configuration that extracts and annotates alone
 $(call eco_stage,$(2)/stamps,parasitics,,\
-    $(3)/final/$(1).def $(B0_PROJECT)/signoff/$(1).toml,\
+    $(3)/final/$(1).def $(B0_PROJECT)/signoff/$(or $($(10)_ECO_CONFIG),$(1)).toml,\
     rm -rf $(2)/a0_signoff && mkdir -p $(2) && \
-    cd $(B0_PROJECT) && $(SIGNOFF) run signoff/$(1).toml --only parasitics -j $(NUM_CORES) $(5) \
+    cd $(B0_PROJECT) && $(SIGNOFF) run signoff/$(or $($(10)_ECO_CONFIG),$(1)).toml --only parasitics -j $(NUM_CORES) $(5) \
         --out $(2)/a0_signoff > $(2)/a0_signoff.log 2>&1 || { tail -20 $(2)/a0_signoff.log; exit 1; }; \
     test -s $(2)/a0_signoff/parasitics/SS.spef && test -s $(2)/a0_signoff/parasitics/FF.spef)
 
@@ -128,18 +130,19 @@ $(call eco_stage,$(2)/stamps,timing,handoff,$(B0_COMMON)/eco_timing.tcl,\
         $(4) run RUN_SCRIPT=$(B0_COMMON)/eco_timing.tcl RUN_LOG_NAME_STEM=timing_after_$$$${mode}_$$$$corner \
             TIMING_MODE=$$$$mode TIMING_CORNER=$$$$corner TIMING_DB=$(2)/final/$(1).odb \
             TIMING_SDC=$(B0_PROJECT)/constraints/$(1).sdc TIMING_SPEF=$(2)/final/$(1).spef \
-            TIMING_REPORT=$(2)/timing_after.txt > /dev/null || exit 1; \
+            TIMING_REPORT=$(2)/timing_after.txt $($(10)_ECO_TIMING_VARS) > /dev/null || exit 1; \
     done; done && \
     cat $(2)/timing_before.txt $(2)/timing_after.txt)
 
 # eqcheck refuses paths through links and inputs in its own folder: it
-# runs in the build folder's real path, with its inputs one folder below
-$(call eco_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/eco_proof.sh $(3)/final/$(1).v,\
+# runs in the build folder's real path, with its inputs one folder below.
+# An ECO that changes the logic gives its own proof ($(10)_ECO_PROOF).
+$(if $($(10)_ECO_PROOF),,$(call eco_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/eco_proof.sh $(3)/final/$(1).v,\
     proof=$$$$(realpath $(2))/eqcheck && rm -rf $$$$proof && mkdir -p $$$$proof/in && \
     cp $(3)/final/$(1).v $$$$proof/in/start.v && cp $(2)/final/$(1).v $$$$proof/in/eco.v && \
     LEVEL=$(1) PROOF_DIR=$$$$proof THREADS=$(NUM_CORES) CLOCKS="$(7)" LIBS="$(8)" \
         sh $(B0_PROJECT)/tools/eco_proof.sh > $$$$proof/proof.log 2>&1 || { tail -5 $$$$proof/proof.log; exit 1; }; \
-    grep Verdict $$$$proof/proof.log)
+    grep Verdict $$$$proof/proof.log))
 
 # Macros where the start had them, which [frozen] does not name alone
 $(call eco_stage,$(2)/stamps,macros,handoff,$(B0_PROJECT)/checks/macro_places.py $(3)/final/$(1).def,\
@@ -284,3 +287,4 @@ b0-checks:         iwq_part-b0-check top-b0-check b0-counts b0-flat b0-own-check
 # ----------------------------------------------------------------------------
 
 include $(B0_PROJECT)/tools/close.mk
+include $(B0_PROJECT)/tools/c0.mk

@@ -2,12 +2,17 @@
 # synth.tcl    gatesyn synthesis of one level
 # ============================================================================
 
-lassign $argv level sdc_file output_dir threads
+lassign $argv level sdc_file output_dir threads source_root
 if {$threads eq ""} {
     set threads 4
 }
 
-set root     [file normalize [file join [file dirname [info script]] ..]]
+# The RTL is read from source_root/rtl: the repository's own, or a patched
+# copy of it for an ECO revision
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {$source_root eq ""} {
+    set source_root $root
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $output_dir
 
@@ -44,15 +49,15 @@ set_thread_count $threads
 # Sources
 # ----------------------------------------------------------------------------
 
-set sources [lsort [glob $root/rtl/lib/*.sv]]
-lappend sources {*}[lsort [glob -nocomplain $root/rtl/part/*.sv]]
+set sources [lsort [glob $source_root/rtl/lib/*.sv]]
+lappend sources {*}[lsort [glob -nocomplain $source_root/rtl/part/*.sv]]
 
 switch $level {
     iwq_part {
         read_rtl -top iwq_part {*}$sources
     }
     helvite_iwq {
-        lappend sources {*}[lsort [glob -nocomplain $root/rtl/top/*.sv]]
+        lappend sources {*}[lsort [glob -nocomplain $source_root/rtl/top/*.sv]]
         read_rtl -top helvite_iwq -blackbox iwq_part {*}$sources
     }
     default {
