@@ -23,8 +23,8 @@ CHECK_TOP_REPORT  ?= $(CHECKS_ROOT)/build/signoff/helvite_iwq/report.json
 CHECK_PART_V     := $(CHECK_PART_FINAL)/iwq_part.v
 CHECK_PART_SPEF  := $(CHECK_PART_FINAL)/iwq_part.spef
 CHECK_PART_DEF   := $(CHECK_PART_FINAL)/iwq_part.def
-CHECK_PART_RTL   := $(sort $(wildcard $(CHECKS_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(CHECKS_ROOT)/rtl/part/*.sv))
-CHECK_TOP_RTL    := $(CHECK_PART_RTL) $(sort $(wildcard $(CHECKS_ROOT)/rtl/top/*.sv))
+CHECK_PART_RTL   ?= $(sort $(wildcard $(CHECKS_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(CHECKS_ROOT)/rtl/part/*.sv))
+CHECK_TOP_RTL    ?= $(CHECK_PART_RTL) $(sort $(wildcard $(CHECKS_ROOT)/rtl/top/*.sv))
 
 # The routed top once its hand-off is there, else the placed top with wires
 # estimated from the placement

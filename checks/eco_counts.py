@@ -9,7 +9,7 @@ import sys
 # Specification: at most 3% of the instances added, resized or moved
 CHANGED_MAX_PCT = 3.0
 COPIES = {"iwq_part": 8, "helvite_iwq": 1}
-FIELDS = ("instances", "added", "hold_added", "resized", "moved", "removed", "changed")
+FIELDS = ("instances", "added", "hold_added", "resized", "moved", "removed", "changed", "spares")
 
 
 def read(path):
@@ -56,6 +56,7 @@ def main():
             failed.append(f"{row['level']} {share:.2f}%")
     lines.append("")
     lines.append("The block counts eight partitions and the top. A cell both resized and moved counts once in changed.")
+    lines.append("Spare cells are counted apart from the fix and are not in changed or its share.")
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))

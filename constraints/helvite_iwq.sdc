@@ -24,7 +24,8 @@ if {$timing_mode ni {flow func shift}} {
 # ----------------------------------------------------------------------------
 
 # SIGNOFF_REVISION names the stepping, A0 when unset. B0 doubles the hold
-# uncertainty and holds every signal net to 110 ps.
+# uncertainty and holds every signal net to 110 ps, and C0 keeps the B0
+# constraints.
 set timing_revision A0
 if {[info exists ::SIGNOFF_REVISION]} {
     set timing_revision $::SIGNOFF_REVISION
@@ -36,7 +37,8 @@ switch -- $timing_revision {
         set hold_uncertainty 5
         set max_transition   160
     }
-    B0 {
+    B0 -
+    C0 {
         set hold_uncertainty 10
         set max_transition   110
     }

@@ -106,6 +106,12 @@ puts "Clock tree held: [llength $tree_nets] nets, [llength [lsort -unique $tree_
 remove_fillers
 global_route -start_incremental
 
+# A revision's functional patch and spare cells come ahead of the repairs,
+# which then see the new nets
+if {[env_var_exists_and_non_empty ECO_PATCH_TCL] || [env_var_exists_and_non_empty ECO_SPARE_REGIONS]} {
+    source [file join [file dirname [info script]] eco_edits.tcl]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 slew_report "After slew repair"
@@ -229,6 +235,7 @@ check_placement
 # ----------------------------------------------------------------------------
 
 set added   {}
+set spares  {}
 set resized {}
 set moved   {}
 set present {}
@@ -239,7 +246,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set present $name 1
     if {![dict exists $start $name]} {
-        lappend added $inst
+        if {[string match spare_* $name]} {
+            lappend spares $inst
+        } else {
+            lappend added $inst
+        }
         continue
     }
     lassign [dict get $start $name] master location orient
@@ -264,7 +275,7 @@ set changed [lsort -unique [concat $added $resized $moved]]
 # Every net on a changed cell loses its wires and is routed again from its
 # updated guides
 set rerouted 0
-foreach inst $changed {
+foreach inst [concat $changed $spares] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -318,6 +329,7 @@ puts $file [format "%-20s %d"   resized    [llength $resized]]
 puts $file [format "%-20s %d"   moved      [llength $moved]]
 puts $file [format "%-20s %d"   removed    $removed]
 puts $file [format "%-20s %d"   changed    [llength $changed]]
+puts $file [format "%-20s %d"   spares     [llength $spares]]
 puts $file [format "%-20s %.3f" changed_pct $share]
 puts $file [format "%-20s %d"   slew_nets_before $slew_before]
 close $file

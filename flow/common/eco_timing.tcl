@@ -65,3 +65,30 @@ close $file
 
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay max
+
+# ----------------------------------------------------------------------------
+# Named pins
+# ----------------------------------------------------------------------------
+
+# TIMING_PINS lists pins whose latest path, transition and driving cell go
+# in the report as well
+if {[info exists ::env(TIMING_PINS)] && $::env(TIMING_PINS) ne ""} {
+    set file [open $::env(TIMING_REPORT) a]
+    foreach name $::env(TIMING_PINS) {
+        set pin  [get_pins $name]
+        set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+        if {$path eq ""} {
+            error "eco_timing.tcl: no timed path to $name"
+        }
+        set net    [get_nets -of_objects $pin]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        set cell   [get_property [get_cells -of_objects $driver] ref_name]
+        set slew   [get_property $pin slew_max]
+        puts $file [format "%-6s %-5s pin %s setup_slack %8.2f slew %7.2f driver %s %s" $mode $corner $name \
+                        [get_property $path slack] $slew [get_full_name $driver] $cell]
+    }
+    close $file
+    report_checks -path_delay max -to [get_pins $::env(TIMING_PINS)] -format full_clock_expanded \
+        -fields {slew cap fanout}
+}
+

@@ -2,7 +2,12 @@
 # write_proof_netlist.tcl    Placed netlist for the equivalence proof
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# The placed database, or PROOF_DB where an ECO gives its own
+if {[info exists ::env(PROOF_DB)]} {
+    read_db $::env(PROOF_DB)
+} else {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+}
 
 # The scan outputs leave this copy, as they leave the reference: the RTL
 # ties them low and the chains drive them
@@ -12,5 +17,21 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
+
+# Spare cells drive nothing and leave the copy as well
+set spares 0
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr spares
+    }
+}
+puts "Spare cells left out of the proved copy: $spares"
 
 write_verilog -remove_cells {TAPCELL*} $::env(PROOF_NETLIST)
