@@ -151,6 +151,9 @@ $(call eco_stage,$(2)/stamps,eqcheck,handoff,$(B0_PROJECT)/tools/c0_proof.sh $(2
     grep -h Verdict $$$$proof/proof.log)
 endef
 
+$(C0_PART)/stamps/eqcheck.in: $(C0_PART)/stamps/synth.out
+$(C0_TOP)/stamps/eqcheck.in: $(C0_TOP)/stamps/synth.out
+
 $(eval $(call c0_proof,iwq_part,$(C0_PART),$$(C0_PART_RTL),core_clk,,$(B0_CELL_LIBS) $(MACRO_LIBS),$(C0_PART_ORFS)))
 $(eval $(call c0_proof,helvite_iwq,$(C0_TOP),$$(C0_TOP_RTL),core_clk pclk,iwq_part,$(B0_CELL_LIBS),$(C0_TOP_ORFS)))
 
@@ -164,6 +167,16 @@ c0-counts: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out
 	    --out $(C0_OUT)/eco_counts.txt
 	$(PYTHON) $(B0_PROJECT)/checks/targets.py hold --part-netlist $(C0_PART)/final/iwq_part.v \
 	    --top-netlist $(C0_TOP)/final/helvite_iwq.v | tee $(C0_OUT)/hold_share.txt
+
+# Spare groups by region and type, each with its inputs on its tie cell
+# and its outputs open
+.PHONY: c0-spares
+c0-spares: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out
+	@mkdir -p $(C0_OUT)/checks
+	$(PYTHON) $(B0_PROJECT)/checks/spares.py --def-file $(C0_PART)/final/iwq_part.def --groups 16 \
+	    | tee $(C0_OUT)/checks/spares_iwq_part.txt; exit $${PIPESTATUS[0]}
+	$(PYTHON) $(B0_PROJECT)/checks/spares.py --def-file $(C0_TOP)/final/helvite_iwq.def --groups 32 \
+	    | tee $(C0_OUT)/checks/spares_helvite_iwq.txt; exit $${PIPESTATUS[0]}
 
 .PHONY: c0-flat
 c0-flat: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out
@@ -222,5 +235,5 @@ iwq_part-c0:       $(C0_PART)/stamps/handoff.out
 iwq_part-c0-check: $(C0_PART)/stamps/timing.out $(C0_PART)/stamps/eqcheck.out $(C0_PART)/stamps/macros.out
 top-c0:            $(C0_TOP)/stamps/handoff.out
 top-c0-check:      $(C0_TOP)/stamps/timing.out $(C0_TOP)/stamps/eqcheck.out $(C0_TOP)/stamps/macros.out
-c0-handoff:        c0-sources iwq_part-c0 top-c0
-c0-checks:         iwq_part-c0-check top-c0-check c0-counts c0-flat c0-own-checks
+c0-handoff:        c0-sources iwq_part-c0 top-c0 $(C0_PART)/stamps/synth.out $(C0_TOP)/stamps/synth.out
+c0-checks:         iwq_part-c0-check top-c0-check c0-counts c0-spares c0-flat c0-own-checks
