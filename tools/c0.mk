@@ -105,10 +105,11 @@ $(eval $(call eco_level,iwq_part,$(C0_PART),$(B0_PART),$(C0_PART_ORFS),\
 # Top
 # ----------------------------------------------------------------------------
 
-# Thirty-two spare groups: four beside each stop, three beside each pair
-# arbiter, two each beside the snoop arbiter and merge, two in the APB
-# block
-C0_TOP_SPARES := {stop0 4 u_stop_0.*} {stop1 4 u_stop_1.*} {stop2 4 u_stop_2.*} {stop3 4 u_stop_3.*} \
+# Thirty-two spare groups: four beside each stop, among the half of its
+# registers that lies nearest together, three beside each pair arbiter,
+# one each beside the snoop arbiter and merge, two in the APB block
+C0_TOP_SPARES := {stop0 4 u_stop_0.* core} {stop1 4 u_stop_1.* core} \
+                 {stop2 4 u_stop_2.* core} {stop3 4 u_stop_3.* core} \
                  {pair0 3 g_pair?0?.*} {pair1 3 g_pair?1?.*} {pair2 3 g_pair?2?.*} {pair3 3 g_pair?3?.*} \
                  {snoop_arb 1 u_snoop_arb.*} {snoop_merge 1 u_snoop_merge.*} {apb 2 u_apb_regs.*}
 
