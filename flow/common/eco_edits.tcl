@@ -64,8 +64,10 @@ set spare_masters {
 }
 
 # Points of a region: the cells whose names match, with the DEF's escapes
-# taken out, split along x into count runs, each at its median cell
-proc region_points {patterns count} {
+# taken out, split along x into count runs, each at its median cell. With
+# core set, only the half of the cells that spans the least x is used: a
+# stop keeps some registers at the spine's centre, far from the rest.
+proc region_points {patterns count {core 0}} {
     set places {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [string map {\\ {}} [$inst getName]]
@@ -80,6 +82,18 @@ proc region_points {patterns count} {
         error "eco_edits.tcl: [llength $places] cells match $patterns, fewer than $count groups"
     }
     set places [lsort -integer -index 0 $places]
+    if {$core} {
+        set half [expr {([llength $places] + 1) / 2}]
+        set best 0
+        for {set first 0} {$first + $half <= [llength $places]} {incr first} {
+            set span [expr {[lindex $places [expr {$first + $half - 1}] 0] - [lindex $places $first 0]}]
+            if {![info exists narrowest] || $span < $narrowest} {
+                set narrowest $span
+                set best $first
+            }
+        }
+        set places [lrange $places $best [expr {$best + $half - 1}]]
+    }
     set points {}
     set size [expr {double([llength $places]) / $count}]
     for {set run 0} {$run < $count} {incr run} {
@@ -115,17 +129,17 @@ proc macro_points {name count} {
     return $points
 }
 
-# ECO_SPARE_REGIONS holds one entry a region: label, groups, and either
-# name patterns or macro=INSTANCE
+# ECO_SPARE_REGIONS holds one entry a region: label, groups, either name
+# patterns or macro=INSTANCE, and optionally core
 set spares {}
 if {[env_var_exists_and_non_empty ECO_SPARE_REGIONS]} {
     set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
     foreach region $::env(ECO_SPARE_REGIONS) {
-        lassign $region label count query
+        lassign $region label count query core
         if {[string match macro=* $query]} {
             set points [macro_points [string range $query 6 end] $count]
         } else {
-            set points [region_points [split $query ,] $count]
+            set points [region_points [split $query ,] $count [expr {$core eq "core"}]]
         }
         set group 0
         foreach point $points {
