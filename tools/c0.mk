@@ -200,6 +200,24 @@ c0-power-sources-check: $(C0_PART)/stamps/handoff.out
 
 C0_SIGNOFF_ARGS ?=
 
+# The C0 testbench on the released RTL: its exact read count must fail the
+# workload run, and every other run must still pass
+.PHONY: c0-bench-released
+c0-bench-released: c0-sources
+	@mkdir -p $(C0_OUT)
+	@$(SIGNOFF) run signoff/iwq_part_c0.toml --only design,bench -j $(SIGNOFF_CORES) \
+	    -D c0_design=designs/iwq_part_c0_released_rtl.json --out $(C0_OUT)/bench_released \
+	    > $(C0_OUT)/bench_released.log 2>&1 && { echo "FAIL  C0 bench on the released RTL: it passed"; exit 1; }; \
+	runs=$(C0_OUT)/bench_released/bench; \
+	grep -h 'made [0-9]* reads for the [0-9]* lines of port' "$$runs/run.test=workload.log" | head -1 \
+	    || { echo "FAIL  C0 bench on the released RTL: no read count failed the workload run"; exit 1; }; \
+	for log in "$$runs"/run.test=*.log; do \
+	    case "$$log" in *=workload.log) continue;; esac; \
+	    grep -q '^BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL' "$$log" \
+	        || { echo "FAIL  C0 bench on the released RTL: $$log did not pass"; exit 1; }; \
+	done; \
+	echo "PASS  C0 bench on the released RTL: the workload run fails the exact read count, the others pass"
+
 .PHONY: c0-signoff
 c0-signoff: c0-handoff c0-power-sources-check
 	status=0; \
@@ -237,4 +255,4 @@ iwq_part-c0-check: $(C0_PART)/stamps/timing.out $(C0_PART)/stamps/eqcheck.out $(
 top-c0:            $(C0_TOP)/stamps/handoff.out
 top-c0-check:      $(C0_TOP)/stamps/timing.out $(C0_TOP)/stamps/eqcheck.out $(C0_TOP)/stamps/macros.out
 c0-handoff:        c0-sources iwq_part-c0 top-c0 $(C0_PART)/stamps/synth.out $(C0_TOP)/stamps/synth.out
-c0-checks:         iwq_part-c0-check top-c0-check c0-counts c0-spares c0-flat c0-own-checks
+c0-checks:         iwq_part-c0-check top-c0-check c0-counts c0-spares c0-flat c0-own-checks c0-bench-released
