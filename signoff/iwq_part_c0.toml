@@ -3,17 +3,19 @@
 # ============================================================================
 
 include = "signoff/iwq_part.limits.toml"
-design  = "designs/iwq_part_c0.json"
+design  = "$c0_design"
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 # The C0 build gives the patched RTL's synthesis and the ECO, the B0 build
-# its start
+# its start. The design file names the patched copies; make c0-bench-released
+# gives one with the released RTL, on which the testbench's C0 check fails.
 [vars]
-b0_build = "build/b0/iwq_part"
-c0_build = "build/c0/iwq_part"
+b0_build  = "build/b0/iwq_part"
+c0_build  = "build/c0/iwq_part"
+c0_design = "designs/iwq_part_c0.json"
 
 [files]
 synth = "$c0_build/synth/iwq_part.v"
