@@ -13,7 +13,8 @@ case were kept. Each fault, its fix and the test or run that covers it are
 listed in the table below. A later change to the architecture is reviewed in the
 same way, and R13 records the first. A second review of the plan, made by
 reading alone, gave R14 to R17. R18 was found by the testbench's count of
-macro reads.
+macro reads. The plan of revision C0 (Helvite-IWQ specification, section
+10.4) was reviewed by reading alone and gave R19 to R22.
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +223,65 @@ macro reads.
        owned entry at the commit read pointer and for replays (specification,
        section 4.7). Found by the testbench's macro read counts.
      - Degrades a target (power)
-     - Open. No output changes. A stricter count would fail the RTL, so the
-       testbench holds record reads to a lower bound and to none on an idle
-       port. Gating the read enable needs an RTL change after the freeze and
-       a new closure of both levels.
-     - Testbench read counts on every run: 54,242 record reads against a
-       minimum of 36,330 on ``workload`` (1.5 times), 3,514 against 538 on
-       ``full_empty``, 5,438 against 138 on ``review_cases``. The power
-       figures of the sign-off runs include these reads
+     - Open at A0 and B0, whose RTL is frozen. No output changes, and the
+       released testbench holds record reads to a lower bound and to none on
+       an idle port. Fixed in revision C0 by a patch of the read enable to
+       ``queue_active & (issue | replay_read)``, applied to a copy of the RTL
+       and made as a functional ECO on the B0 databases.
+     - Testbench read counts on every run. Released RTL: 54,242 record reads
+       against a minimum of 36,330 on ``workload`` (1.5 times), 3,514
+       against 538 on ``full_empty``, 5,438 against 138 on
+       ``review_cases``. C0: 36,330 on ``workload`` (record c0_eco_01)
+   * - R19
+     - An exact record-read count fails the testbench's same-line case: with
+       stop 1's commit credits withheld, a line waits in the window while a
+       second line of its address fails its check against it every three
+       cycles and is read again, over 50 reads beyond two a line and replay.
+       The testbench cannot see those reads from the ports.
+     - Blocks sign-off
+     - The exact count is taken only over the workload's measured windows of
+       phases 1 and 2, in which no snoop hits a port's line, so no check can
+       fail. The run checks that no hit and no replay came, and prints
+       ``FIGURE record_reads_per_line`` from those windows. The released
+       lower bound and idle-port check stay in every run.
+     - C0 testbench patch: every run passes on the C0 RTL, and the workload
+       prints 1.000 (C0 sign-off, record c0_eco_01). The patched testbench
+       on the released RTL fails the exact check (2,000 reads of a record
+       macro for port 0's 1,000 lines of phase 2), and the simulator gives
+       2.000 there
+   * - R20
+     - Spare scan flops with tied clocks still count as added clock sinks,
+       so ``[frozen]`` ``clock_tree`` fails at both C0 levels (16 and 32
+       spare flops).
+     - Blocks sign-off
+     - Every spare cell's name starts with ``spare_``, and each C0
+       ``[frozen]`` table lists ``spare_*`` as its one exception, with the
+       reason.
+     - C0 sign-off ``frozen`` at both levels (the partition's excepts 16
+       changes, record c0_eco_01) and the own spare check, which fails on
+       the B0 partition with no spares
+   * - R21
+     - The new read-enable net spans both record macros, about 117 um and
+       30 fF. Synthesis sizes its driver for the 10 fF of pins, giving about
+       180 ps of transition at SS against 110 ps, and the partition step had
+       no repair.
+     - Blocks sign-off
+     - The partition's C0 step runs the B0 ECO's repairs (slew and
+       capacitance with margin, then hold) with the clock tree held and
+       unchanged cells locked. The added cells count in the 3%.
+     - C0 partition sign-off ``electrical`` and ``slack`` pass: the slew
+       repair split the net with three buffers, and sign-off reads 34 ps of
+       transition at the byte-enable macro's pin and +115.2 ps of setup
+       slack at SS, the partition's worst (record c0_eco_01). The ECO
+       changed 8 cells of the partition (0.03%)
+   * - R22
+     - Removing ``active_q`` once it lost its load breaks a frozen scan
+       chain (its QN drives the next scan input) and removes its D logic,
+       failing structure, scan shift and the frozen placement.
+     - Blocks sign-off
+     - The enable becomes ``queue_active & (issue | replay_read)``, so
+       ``active_q`` keeps a functional load and no start cell is removed.
+     - The equivalence checker proves the C0 netlist of each level equal to
+       the patched RTL, the C0 sign-off counts no removed cell, and the own
+       scan shift check runs through every chain on C0 (record c0_eco_01)
+

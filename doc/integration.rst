@@ -36,25 +36,34 @@ port's own logic should face that stretch of the north or south edge.
 2 Deliverables
 ==============
 
-Both revisions are delivered, as release 1.0. A0 is the design as closed:
+Both revisions A0 and B0 are delivered, as release 1.0, and revision C0 is
+built beside them. A0 is the design as closed:
 the partition as routed, and the top as routed and then mended by a closing
 ECO of 26 delay buffers and 7 resized cells on hold ends that only flat
 timing across the partitions sees (Helvite-IWQ specification, section 10).
 B0 is A0 after the hold and slew ECO for the B0 stepping, with the same RTL, clock tree, macros,
-pins and outline (Helvite-IWQ specification, section 10). The deliverables of
-each revision are listed in the table below.
+pins and outline (Helvite-IWQ specification, section 10). C0 is B0 after a
+functional ECO that gates the record macros' reads and places spare cells
+(Helvite-IWQ specification, section 10.4). Its ports, pins, clock tree and
+timing constraints are those of B0, and its interface is unchanged. The
+deliverables of each revision are listed in the table below.
 
-==============================  =====================================  ==========================================
-Item                            A0                                     B0
-==============================  =====================================  ==========================================
-Routed databases                Partition and top                      Partition and top, after the ECO
-GDS                             Block with partitions merged           Block with partitions merged
-Netlists                        Partition and top, final               Partition and top, proved equal to A0
-Constraints                     ``func`` and ``shift`` modes           Same, with B0 hold and slew limits
-Sign-off configurations         ``iwq_part``, ``helvite_iwq``          ``iwq_part_b0``, ``helvite_iwq_b0``
-Views                           LEF, Liberty, SPEF, SDC                LEF, Liberty, SPEF, SDC
-ECO counts                      The top's closing ECO                  Cells added, resized and moved, each level
-==============================  =====================================  ==========================================
+==========================  ===============================  ===============================  ===============================
+Item                        A0                               B0                               C0
+==========================  ===============================  ===============================  ===============================
+Routed databases            Partition and top                Partition and top, after the     Partition and top, after the
+                                                             ECO                              ECO
+GDS                         Block with partitions merged     Block with partitions merged     Block with partitions merged
+Netlists                    Partition and top, final         Partition and top, proved        Partition and top, proved
+                                                             equal to A0                      equal to the patched RTL
+Constraints                 ``func`` and ``shift`` modes     Same, with B0 hold and slew      Same as B0
+                                                             limits
+Sign-off configurations     ``iwq_part``, ``helvite_iwq``    ``iwq_part_b0``,                 ``iwq_part_c0``,
+                                                             ``helvite_iwq_b0``               ``helvite_iwq_c0``
+Views                       LEF, Liberty, SPEF, SDC          LEF, Liberty, SPEF, SDC          LEF, Liberty, SPEF, SDC
+ECO counts                  The top's closing ECO            Cells added, resized and         Cells added, resized and
+                                                             moved, each level                moved, spare cells apart
+==========================  ===============================  ===============================  ===============================
 
 There is one Liberty view for each sign-off corner (SS, TT and FF). The ECO may
 add, resize or move at most 3% of the instances of a level.
@@ -112,8 +121,12 @@ The static IR-drop limit is 3% a rail inside the block, measured from the bump
 points. It is divided as 1.0% inside each partition and 2.0% in the top, because
 the two drops add. The drop ahead of the bumps belongs to the chip. Each of the
 80 macros is counted at 2 mW. The block's power at the workload's activity is
-613.9 mW at TT (record release_01, A0 and B0 alike), and its static drop is
-1.46% on VDD and 1.20% on VSS in the top, 0.80% inside a partition.
+613.9 mW at TT (record release_01, A0 and B0 alike) and 614.1 mW at C0
+(record c0_eco_01), and its static drop is 1.46% on VDD and 1.20% on VSS in
+the top, 0.80% inside a partition, in every revision. C0 reads the record
+macros a third less often, but sign-off's power of a register file follows
+its Liberty view, which has no read energy, so the saving does not show in
+the figure.
 
 5 Keep-out and routing layers
 =============================
@@ -136,15 +149,17 @@ The repository builds from its own checkout and the installed tools, with the
 make targets below. ``make signoff`` has been run whole from a fresh clone
 beside the locked limits, the closing and B0 ECOs included (record
 release_01, 189 minutes with 8 threads for the layouts and 12 for
-sign-off), and repeated the hand-off files of the working build.
+sign-off), and repeated the hand-off files of the working build. That run
+predates C0, and ``make signoff`` with C0 has not yet been run whole from a
+fresh clone.
 
 ====================  ======================================================================
 Target                Result
 ====================  ======================================================================
-``make``              Every level of both revisions to GDS, the top's A0 closing ECO
-                      included, and the hand-off views
-``make signoff``      Every level rebuilt from a clean checkout to GDS, the B0 ECO included,
-                      then sign-off of all four configurations and the own checks
+``make``              Every level of the three revisions to GDS, the top's A0 closing ECO
+                      included, the hand-off views and the C0 ECO's counts
+``make signoff``      Every level rebuilt from a clean checkout to GDS, the B0 and C0 ECOs
+                      included, then sign-off of all six configurations and the own checks
 ``make model``        The protocol models, outside continuous integration
 ``make b0-handoff``   Both levels' B0 ECO on the A0 hand-off, into ``build/b0/*/final``
 ``make b0-checks``    The B0 reports, equivalence with A0, macro places, cell counts,
@@ -152,6 +167,11 @@ Target                Result
 ``make top-close``    The top's A0 closing ECO, into ``build/helvite_iwq/close/final``,
                       from which the top's A0 hand-off is copied
 ``make b0-signoff``   Both B0 sign-off configurations on the B0 build
+``make c0-handoff``   The patched RTL and testbench copies, their synthesis and both levels'
+                      C0 ECO on the B0 hand-off, into ``build/c0/*/final``
+``make c0-checks``    The C0 reports, equivalence with the patched RTL, macro places, cell
+                      and spare counts, flat timing and the own checks on C0
+``make c0-signoff``   Both C0 sign-off configurations on the C0 build
 ====================  ======================================================================
 
 7 Exceptions for the chip's SDC
@@ -198,11 +218,13 @@ the DEF, database, GDS, final netlist, SPEF and SDC, the LEF abstract, slow,
 typical and fast Liberty views, each written in a session of its own with
 that corner's libraries alone, and the integration SDC. The B0 views of both
 levels, made the same way from the ECO's databases, go into
-``build/b0/iwq_part/final`` and ``build/b0/helvite_iwq/final``.
+``build/b0/iwq_part/final`` and ``build/b0/helvite_iwq/final``, and the C0
+views into ``build/c0/iwq_part/final`` and ``build/c0/helvite_iwq/final``.
 
-Each revision's sign-off is listed in the table below. Both come from one
-``make signoff`` in a fresh clone of commit ``66d9939`` (record
-release_01).
+Each revision's sign-off is listed in the table below. A0 and B0 come from
+one ``make signoff`` in a fresh clone of commit ``66d9939`` (record
+release_01). C0 comes from the working build at commit ``490819f``'s files
+(record c0_eco_01) and has not yet been signed off from a fresh clone.
 
 ========  =================================================  ================================================
 Revision  Sign-off                                           Own checks
@@ -215,6 +237,14 @@ B0        SIGNOFF PASS ``iwq_part_b0`` and                   All pass: flat timi
           ``helvite_iwq_b0``, lock and record judged         +3.2 ps at FF), ECO counts, hold buffers, scan
                                                              shift, SLVT, IR, macro places; B0 proved equal
                                                              to A0 at both levels
+C0        SIGNOFF PASS ``iwq_part_c0`` and                   All pass: flat timing with 10 ps (hold +2.9 ps
+          ``helvite_iwq_c0``, lock judged, record judged     at FF), ECO counts, spare groups, hold buffers,
+          at the partition and written at the top
+                                                             scan shift, reset, snoop latency, utilization
+                                                             with spares (51.9%), SLVT, IR, macro places,
+                                                             the C0 bench check failing on the released
+                                                             RTL; C0 proved equal to the patched RTL at both
+                                                             levels
 ========  =================================================  ================================================
 
 The open items of the release are listed in Helvite-IWQ release notes,
@@ -231,4 +261,60 @@ A0 closing, helvite_iwq      61,084     26     7        0      0        0.05%
 B0, iwq_part                 27,193     18     7        0      0        0.09%
 B0, helvite_iwq              61,110     14     2        0      0        0.03%
 B0, block                    278,654    158    58       0      0        0.08%
+C0, iwq_part                 27,211     7      1        0      0        0.03%
+C0, helvite_iwq              61,124     0      2        0      0        0.00%
+C0, block                    278,812    56     10       0      0        0.02%
 ===========================  =========  =====  =======  =====  =======  ======
+
+The C0 counts are against the B0 databases and leave out the spare cells
+(section 9). The partition's fix is one AOI21 cell of the patch, six
+buffers of the slew repair on the new read-enable net and one resized
+cell. The top's is two resized cells.
+
+9 Spare cells
+=============
+
+Revision C0 carries spare cells for a later change in metal alone. Each
+group contains two ``NAND2xp33``, two ``NOR2xp33``, two ``INVx1``, one
+``AOI22xp33``, one ``BUFx2`` and one ``SDFHx1`` scan flop, all of the RVT
+flavour, with every input on the group's own ``TIELOx1`` cell and every
+output open. The flop's clock is tied low, and it is on no scan chain.
+Every spare cell has ``dont_touch`` set and a name of the form
+``spare_REGION_GROUP_CELL``, so a metal-only change finds them by name.
+The groups by level and region are listed in the table below, with the
+place of each group's flop in um from the level's origin (``make
+c0-spares``, record c0_eco_01).
+
+===========  ============  ======  ====================================================
+Level        Region        Groups  Places of the groups' flops (x, y)
+===========  ============  ======  ====================================================
+iwq_part     ingress       4       (28.9, 78.3), (64.0, 78.6), (101.8, 79.7),
+                                   (134.1, 77.0)
+iwq_part     record_hdr    2       (13.2, 35.4), (13.2, 51.0), west of the header
+                                   record macro
+iwq_part     record_be     2       (151.7, 34.3), (151.7, 51.0), east of the byte
+                                   enable record macro
+iwq_part     entry         4       (38.7, 67.2), (78.8, 38.9), (106.9, 22.4),
+                                   (132.9, 59.7)
+iwq_part     staging       4       (19.0, 18.1), (62.6, 8.9), (102.5, 8.1),
+                                   (138.7, 16.2)
+helvite_iwq  stop0         4       (15.8, 126.4), (18.7, 144.7), (31.5, 145.8),
+                                   (32.9, 142.8)
+helvite_iwq  stop1         4       (99.6, 168.5), (106.9, 164.2), (109.9, 165.0),
+                                   (116.6, 167.4)
+helvite_iwq  stop2         4       (569.2, 167.7), (578.3, 160.4), (582.1, 157.7),
+                                   (594.3, 167.9)
+helvite_iwq  stop3         4       (651.6, 118.3), (657.0, 119.3), (660.3, 124.2),
+                                   (670.0, 110.4)
+helvite_iwq  pair0 to 3    3 each  Beside each pair arbiter, within 10 um of each
+                                   other
+helvite_iwq  snoop_arb     1       (383.2, 108.5)
+helvite_iwq  snoop_merge   1       (372.2, 109.9)
+helvite_iwq  apb           2       (250.2, 115.8), (301.0, 115.0)
+===========  ============  ======  ====================================================
+
+The block holds 1,600 spare cells: 128 groups in the eight partitions and
+32 in the top, 160 of each cell kind but the inverters and two-input gates,
+of which it holds 320 each. The equivalence proof leaves them out, since
+they drive nothing.
+

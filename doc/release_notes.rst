@@ -144,3 +144,49 @@ None of the items below is a sign-off miss; each is also in the README.
   the pending list was emptied, all four configurations were run again
   with ``--release`` on the clone's build, and each said SIGNOFF PASS with
   the same figures (record release_01, section 5).
+
+6 Revision C0, toward release 1.1
+=================================
+
+Revision C0 is B0 after a functional ECO on each level's routed B0
+database. It gates the record macros' reads to the reads that the commit
+engine and the replay make (design review, R18 to R22) and places 16 spare
+groups in each partition and 32 in the top (Helvite-IWQ specification,
+section 10.4). A0 and B0 stay as released: their hand-off DEF, netlists and
+Liberty views, rebuilt in the working build with the C0 changes in the
+repository, equal release 1.0's byte for byte (record c0_eco_01). The interface and the constraints are B0's.
+
+C0 was built and signed off in the working build (record c0_eco_01).
+Release 1.1 is made only once ``make signoff`` has run whole from a fresh
+clone beside the locked limits, which has not yet been done, so the figures
+below are those of the working build and not yet a release's.
+
+=============================================  ==================  ==================
+Figure                                         B0 (release 1.0)    C0
+=============================================  ==================  ==================
+Record macro reads per committed line          2.000               1.000
+Record reads, ``workload`` run                 54,242              36,330
+ECO cells changed, block (spares apart)        216 (0.08%)         66 (0.02%)
+Spare cells, block                             none                1,600
+Partition setup / hold WNS (ps)                +172.7 / +9.6       +115.2 / +9.6
+Power at the workload, TT, partition           73.87 mW            73.89 mW
+=============================================  ==================  ==================
+
+The read figure is the worst port's over the workload's two measured
+windows without a snoop hit. The B0 value comes from the patched testbench
+on the released RTL in the simulator. Each register file's sign-off power is
+its Liberty internal power, about 4.58 mW, which does not follow reads, plus
+the 2 mW that the specification counts for each macro, so the sign-off
+power barely moves. The saving is measured in reads, a third of the record
+reads of the workload run, and no power figure is given for it.
+
+The items below stay open for C0, beside those of section 5 that C0 does
+not change.
+
+- ``make signoff`` with C0 has not been run from a fresh clone, so release
+  1.1 is not made.
+- The exact read count holds only while the reads run as far ahead of the
+  commits at each window edge, which the testbench cannot see from the
+  ports. Phase 1's window starts 64 cycles late for that reason, and phase
+  2's relies on its even length of 2,000 cycles (record c0_eco_01,
+  section 6).

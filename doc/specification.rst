@@ -265,6 +265,17 @@ line of the same address, the entry becomes WINDOW, its header and byte enables
 enter the window, and a ``cmt_avail`` pulse is sent. Otherwise the read in flight
 behind it is dropped and the pointer returns to this entry.
 
+Up to revision B0 the record port is read in every cycle in which the port
+holds a line (``record_rd_en`` follows ``queue_active``), so most reads are
+never used (design review, R18). From revision C0 the record port is read only
+when the engine reads an entry or the replay reads a lost line, with the read
+enable ``queue_active & (issue | replay_read)``. The record output is used only
+under ``record_valid_q``, two cycles after its read, and by the replay one
+cycle after its read, so no port, no cycle and no register outside the unread
+words changes, and the interface (Helvite-IWQ interface) is the same for every
+revision. Where no check fails, each record macro is then read exactly once for
+each committed line (section 11.3).
+
 Each ``cmt_go`` launches the oldest line of the window not yet launched. The
 eight data macros are read at the entry's index, and the line, with its header
 and byte enables from the window, is in the commit output registers three cycles
@@ -621,8 +632,11 @@ Clock gates are ICG cells behind ``iwq_clock_gate``, with their test enable on
 registers, and idle arbiters. A gate opens while its local reset is asserted
 (section 3.2).
 
-10 B0 ECO
-=========
+10 ECO revisions
+================
+
+10.1 B0
+-------
 
 The foundry's correlation for the B0 stepping raises the hold margin and cuts
 the slew limit. A0 tapes out without the change, and both revisions are
@@ -655,6 +669,9 @@ partitions, which counts the port budgets from the mean arrival over every
 register of the block. That reads the top's fabric inputs 10 to 20 ps later
 than the top's own timing does.
 
+10.2 A0 closing ECO
+-------------------
+
 The routed A0 top takes the same script once, with the A0 constraints,
 before its hand-off (the A0 closing ECO). Flat timing of the routed top
 missed hold at the fast corner by up to 10.2 ps on the east stops' fabric
@@ -664,6 +681,9 @@ held and every other cell locked (record helvite_iwq_close_01: 26 buffers
 added and 7 cells resized). The A0 hand-off, the A0 sign-off and the B0 ECO
 all start from its database, and the equivalence checker proves its netlist
 equal to the routed one. The partition takes no closing ECO.
+
+10.3 Change budget
+------------------
 
 At most 3% of instances may be added, resized or moved, and the ECO reports
 each count. The margins that A0 must carry are derived as follows. Each
@@ -675,6 +695,80 @@ budget would be spent before any other fix. A0 therefore repairs hold at the
 macro pins and on shift paths to the B0 uncertainty of 10 ps, and keeps the
 broadcast and spine nets under 110 ps, which are the nets that already set setup
 in the top.
+
+10.4 C0
+-------
+
+C0 is a functional ECO on each level's routed B0 database. It gates the record
+macros' reads (section 4.7) and places spare cells, so that a later change can
+be made in metal alone. A0 and B0 stay as released. The RTL and testbench are
+locked, so the change is a patch in ``eco/`` with its reason, which make applies
+to a copy of the RTL, and a second patch adds the one testbench check of
+section 11.3 to a copy of the testbench. The constraints are B0's (revision C0
+in each SDC: 10 ps hold uncertainty, 110 ps transition).
+
+The partition's ECO synthesizes the patched RTL and simulates its new read
+enable's cone beside every net of the B0 netlist on shared random values of
+the registers and inputs. Where a cone net equals a B0 net the B0 net is used,
+and only the cells between the macro pins and those nets are copied into the
+database. For this change that is one AOI21 cell on two existing nets of the
+read pointer's ownership select and the activity register's output. The
+equivalence checker, not the simulation, is the proof: it proves each level's
+C0 netlist equal to the patched RTL. The spare cells are added next, then the
+new cells are legalized with every other cell locked, and the B0 ECO's repairs
+run with the clock tree held (slew and capacitance to 101.2 ps, then hold).
+Global and detailed routing run incrementally, then fill, the final database
+and the views. The top then takes the C0 partition's views, whose pins are
+unchanged, adds its spare cells and repairs hold to its flat slack.
+
+The new read enable runs from the read pointer through the 128-way ownership
+select to the read-enable pins of both record macros, which stand at the two
+ends of the macro row. Its net is buffered by the slew repair, and its path
+must keep at least 50 ps of setup slack at SS.
+
+Each spare group contains the cells below, with every input on the group's
+own ``TIELOx1`` cell, outputs open and ``dont_touch`` set. The flop takes no
+clock and joins no scan chain, because the clock tree and the chains are
+frozen.
+
+==================  ======  ==================================
+Cell                Count   Use
+==================  ======  ==================================
+``NAND2xp33``       2       Gate
+``NOR2xp33``        2       Gate
+``INVx1``           2       Inverter
+``AOI22xp33``       1       Gate
+``BUFx2``           1       Buffer
+``SDFHx1``          1       Scan flop, clock tied low
+``TIELOx1``         1       Tie cell of the group's inputs
+==================  ======  ==================================
+
+The groups are placed by query over the standard-cell area, as listed in the
+table below. A group stands at the median place of the registers that match
+its region, with the region split along x into one run a group. A stop
+keeps some of its registers at the spine's centre, so its groups stand
+among the half of its registers that spans the least width. Beside a
+record macro the groups stand on the macro's outer side, spread over its
+height.
+
+============  ======  =====================================================
+Level         Groups  Regions
+============  ======  =====================================================
+iwq_part      16      Four in the ingress band (``u_ingress``), two beside
+                      each record macro, four in the entry array
+                      (``u_snoop_match``), four among the commit staging
+                      and output registers (``u_commit``)
+helvite_iwq   32      Four beside each stop, three beside each pair
+                      arbiter, one each beside the snoop arbiter and the
+                      snoop merge, two in the APB block
+============  ======  =====================================================
+
+Every spare cell's name starts with ``spare_``. Sign-off counts any new
+instance with a clock pin as an added clock sink, so each C0 ``[frozen]``
+table excepts ``spare_*``, with that reason. The equivalence proof leaves the
+spare cells out of the proved copy of the netlist, since they drive nothing.
+The ECO's own counts give the spare cells apart from the fix. Sign-off
+counts them among the added cells, and the 3% budget holds either way.
 
 11 Verification
 ===============
@@ -756,10 +850,26 @@ Figure                             Measure                                      
                                    of every pair busy
 ``pair_port_lines_per_cycle``      Lines a cycle of the slowest port in that same phase        >= 0.49
 ``snoop_latency_cycles``           Longest uncontended snoop latency, top port to top port     <= 8
+``record_reads_per_line``          Reads of one record macro per committed line, worst port    <= 1.0
+                                   and macro, over phases 1 and 2 (C0 testbench only)          at C0
 =================================  ==========================================================  ========
 
 Each is printed as a line ``FIGURE name value``, and sign-off reads it with the
 prefix ``bench_``.
+
+The C0 copy of the testbench counts record reads exactly over the measured
+windows of phases 1 and 2, in which the workload's snoops hit no queued
+line, so no record check can fail and no line is read twice. The run first
+confirms that its port had no snoop hit and no replay in the window, and
+fails otherwise. Phase 1's count starts 64 cycles into the window, because
+a port whose first line goes out early is still filling its launch window
+at the window's first edge. Elsewhere a failed check reads again, which the
+testbench cannot see from the ports, so the released lower bound (two
+record reads for each line and replay) and the idle-port check stay in
+every run. The protocol models are unchanged by C0: they model the entry
+states, ownership, window and replay, not the macro read ports, so they
+cover C0's read rule only in that the reads they assume are the issued
+record reads and replays that C0 keeps.
 
 11.4 Sign-off
 -------------

@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 set new_cells {}
 
 # ----------------------------------------------------------------------------

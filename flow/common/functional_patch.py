@@ -2,17 +2,9 @@
 # functional_patch.py    Changed cone of a patched netlist, as odb edits
 # ============================================================================
 
-"""Writes the odb edits that give a routed level the logic of a patched
-netlist at a few named pins.
-
-Each net of the patched netlist's cone, from the named pins back to
-registers, macros and ports, is simulated on random words beside every net
-of the start netlist, with register and input values shared by name. Where
-a cone net equals a start net (or its complement), the start net is used;
-only the cells between the pins and those nets are copied. The result is
-not taken on trust: the equivalence checker proves the final netlist equal
-to the patched RTL.
-"""
+# A cone net that equals a start net on random values is taken to be that
+# net, which no simulation proves: the equivalence checker proves the final
+# netlist against the patched RTL.
 
 import argparse
 import glob
