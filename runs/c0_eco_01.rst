@@ -28,7 +28,13 @@ signoff/helvite_iwq_c0.toml -j 12 --record``, ``make c0-flat`` and the own
 checks on the C0 hand-off. The A0 and B0 stages ran again first, because
 the SDCs and the ECO script changed, and their hand-off DEF, netlists and
 Liberty views came out equal byte for byte to those of the release run's
-build (record release_01); only the GDS files' date fields differ.
+build (record release_01); only the GDS files' date fields differ. After
+the last edits to the C0 scripts (a comment and an unused variable), ``make
+c0-handoff c0-counts NUM_CORES=8`` at commit ``1c33420`` ran the C0 stages
+again and gave the same C0 DEF, netlists and Liberty views, byte for byte.
+The continuous integration script passed on a fresh clone of that commit
+with an empty ``HOME`` in 26 minutes, the machine otherwise idle, of which
+the C0 copy's design and bench checks took about 5.
 
 The functional patch simulated the patched netlist's read-enable cone
 beside the 27,193-cell B0 netlist on 256 random words and found every cone
