@@ -247,8 +247,10 @@ C0        SIGNOFF PASS ``iwq_part_c0`` and                   All pass: flat timi
                                                              levels
 ========  =================================================  ================================================
 
-The open items of the release are listed in Helvite-IWQ release notes,
-section 5: none of them is a sign-off miss.
+The open items of release 1.0 are listed in Helvite-IWQ release notes,
+section 5, and those of C0 in section 6: none of them is a sign-off miss.
+C0's own open item is its release: ``make signoff`` with C0 has not been
+run from a fresh clone.
 
 The ECOs changed the cells in the table below (records helvite_iwq_close_01
 and b0_eco_03). The top's B0 counts are against its closed A0 database. The
