@@ -179,6 +179,25 @@ c0-spares: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out
 	$(PYTHON) $(B0_PROJECT)/checks/spares.py --def-file $(C0_TOP)/final/helvite_iwq.def --groups 32 \
 	    | tee $(C0_OUT)/checks/spares_helvite_iwq.txt; exit $${PIPESTATUS[0]}
 
+# Pictures of both C0 layouts with the spare cells marked, from the
+# hand-off GDS and DEF (KLayout's Python module)
+C0_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+C0_PICTURE_LEFS = $(foreach vt,R L SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    --lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(C0_PART)/spares.png: $(C0_PART)/stamps/handoff.out $(B0_PROJECT)/flow/common/spare_picture.py
+	$(C0_PICTURE_PYTHON) $(B0_PROJECT)/flow/common/spare_picture.py --gds $(C0_PART)/final/iwq_part.gds \
+	    --def $(C0_PART)/final/iwq_part.def $(C0_PICTURE_LEFS) --png $@
+
+$(C0_TOP)/spares.png: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out \
+    $(B0_PROJECT)/flow/common/spare_picture.py
+	$(C0_PICTURE_PYTHON) $(B0_PROJECT)/flow/common/spare_picture.py --gds $(C0_TOP)/final/helvite_iwq.gds \
+	    --def $(C0_TOP)/final/helvite_iwq.def --part-def $(C0_PART)/final/iwq_part.def \
+	    $(C0_PICTURE_LEFS) --lef $(C0_PART)/final/iwq_part.lef --png $@
+
+.PHONY: c0-pictures
+c0-pictures: $(C0_PART)/spares.png $(C0_TOP)/spares.png
+
 .PHONY: c0-flat
 c0-flat: $(C0_PART)/stamps/handoff.out $(C0_TOP)/stamps/handoff.out
 	SIGNOFF_REVISION=C0 $(PYTHON) $(B0_PROJECT)/checks/flat_timing.py --stage routed \
