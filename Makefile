@@ -25,7 +25,7 @@ include checks/checks.mk
 .PHONY: all handoff place
 all: handoff
 
-handoff: iwq_part-handoff iwq_part-route-picture top-handoff b0-handoff c0-handoff c0-counts
+handoff: iwq_part-handoff iwq_part-route-picture top-handoff b0-handoff c0-handoff c0-counts c0-pictures
 
 place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 
