@@ -231,7 +231,7 @@ macro reads. The plan of revision C0 (Helvite-IWQ specification, section
      - Testbench read counts on every run. Released RTL: 54,242 record reads
        against a minimum of 36,330 on ``workload`` (1.5 times), 3,514
        against 538 on ``full_empty``, 5,438 against 138 on
-       ``review_cases``. C0: 36,330 on ``workload`` (record c0_eco_01)
+       ``review_cases``. C0: 36,330 on ``workload`` (records c0_eco_01 and release_02)
    * - R19
      - An exact record-read count fails the testbench's same-line case: with
        stop 1's commit credits withheld, a line waits in the window while a
@@ -245,7 +245,7 @@ macro reads. The plan of revision C0 (Helvite-IWQ specification, section
        ``FIGURE record_reads_per_line`` from those windows. The released
        lower bound and idle-port check stay in every run.
      - C0 testbench patch: every run passes on the C0 RTL, and the workload
-       prints 1.000 (C0 sign-off, record c0_eco_01). The patched testbench
+       prints 1.000 (C0 sign-off, records c0_eco_01 and release_02). The patched testbench
        on the released RTL fails the exact check (2,000 reads of a record
        macro for port 0's 1,000 lines of phase 2), and the simulator gives
        2.000 there
@@ -258,7 +258,7 @@ macro reads. The plan of revision C0 (Helvite-IWQ specification, section
        ``[frozen]`` table lists ``spare_*`` as its one exception, with the
        reason.
      - C0 sign-off ``frozen`` at both levels (the partition's excepts 16
-       changes, record c0_eco_01) and the own spare check, which fails on
+       changes, records c0_eco_01 and release_02) and the own spare check, which fails on
        the B0 partition with no spares
    * - R21
      - The new read-enable net spans both record macros, about 117 um and
@@ -272,7 +272,7 @@ macro reads. The plan of revision C0 (Helvite-IWQ specification, section
      - C0 partition sign-off ``electrical`` and ``slack`` pass: the slew
        repair split the net with three buffers, and sign-off reads 34 ps of
        transition at the byte-enable macro's pin and +115.2 ps of setup
-       slack at SS, the partition's worst (record c0_eco_01). The ECO
+       slack at SS, the partition's worst (records c0_eco_01 and release_02). The ECO
        changed 8 cells of the partition (0.03%)
    * - R22
      - Removing ``active_q`` once it lost its load breaks a frozen scan
@@ -283,5 +283,5 @@ macro reads. The plan of revision C0 (Helvite-IWQ specification, section
        ``active_q`` keeps a functional load and no start cell is removed.
      - The equivalence checker proves the C0 netlist of each level equal to
        the patched RTL, the C0 sign-off counts no removed cell, and the own
-       scan shift check runs through every chain on C0 (record c0_eco_01)
+       scan shift check runs through every chain on C0 (records c0_eco_01 and release_02)
 

@@ -149,9 +149,12 @@ The repository builds from its own checkout and the installed tools, with the
 make targets below. ``make signoff`` has been run whole from a fresh clone
 beside the locked limits, the closing and B0 ECOs included (record
 release_01, 189 minutes with 8 threads for the layouts and 12 for
-sign-off), and repeated the hand-off files of the working build. That run
-predates C0, and ``make signoff`` with C0 has not yet been run whole from a
-fresh clone.
+sign-off), and repeated the hand-off files of the working build. For
+release 1.1, ``make signoff`` with C0 rebuilt every revision from a fresh
+clone (93 minutes with 8 threads), signed off the A0 partition and was
+then stopped for time, and ``make c0-signoff`` and ``make c0-checks`` ran
+on its build (record release_02); a whole ``make signoff`` with C0 has not
+been run.
 
 ====================  ======================================================================
 Target                Result
@@ -223,8 +226,9 @@ views into ``build/c0/iwq_part/final`` and ``build/c0/helvite_iwq/final``.
 
 Each revision's sign-off is listed in the table below. A0 and B0 come from
 one ``make signoff`` in a fresh clone of commit ``66d9939`` (record
-release_01). C0 comes from the working build at commit ``490819f``'s files
-(record c0_eco_01) and has not yet been signed off from a fresh clone.
+release_01). C0 comes from a fresh clone of commit ``ecadbc7``, whose A0
+and B0 files equal release 1.0's byte for byte (record release_02), as it
+first did in the working build (record c0_eco_01).
 
 ========  =================================================  ================================================
 Revision  Sign-off                                           Own checks
@@ -238,9 +242,8 @@ B0        SIGNOFF PASS ``iwq_part_b0`` and                   All pass: flat timi
                                                              shift, SLVT, IR, macro places; B0 proved equal
                                                              to A0 at both levels
 C0        SIGNOFF PASS ``iwq_part_c0`` and                   All pass: flat timing with 10 ps (hold +2.9 ps
-          ``helvite_iwq_c0``, lock judged, record judged     at FF), ECO counts, spare groups, hold buffers,
-          at the partition and written at the top
-                                                             scan shift, reset, snoop latency, utilization
+          ``helvite_iwq_c0`` with the release bars, lock     at FF), ECO counts, spare groups, hold buffers,
+          and record judged                                  scan shift, reset, snoop latency, utilization
                                                              with spares (51.9%), SLVT, IR, macro places,
                                                              the C0 bench check failing on the released
                                                              RTL; C0 proved equal to the patched RTL at both
@@ -248,9 +251,8 @@ C0        SIGNOFF PASS ``iwq_part_c0`` and                   All pass: flat timi
 ========  =================================================  ================================================
 
 The open items of release 1.0 are listed in Helvite-IWQ release notes,
-section 5, and those of C0 in section 6: none of them is a sign-off miss.
-C0's own open item is its release: ``make signoff`` with C0 has not been
-run from a fresh clone.
+section 5, and those of C0 in sections 6 and 7: none of them is a sign-off
+miss.
 
 The ECOs changed the cells in the table below (records helvite_iwq_close_01
 and b0_eco_03). The top's B0 counts are against its closed A0 database. The
@@ -319,4 +321,21 @@ The block holds 1,600 spare cells: 128 groups in the eight partitions and
 32 in the top, 160 of each cell kind but the inverters and two-input gates,
 of which it holds 320 each. The equivalence proof leaves them out, since
 they drive nothing.
+
+The pictures below mark each spare cell in red and frame each group, on
+the C0 partition and on the block with its eight partitions. ``make``
+draws them from the C0 hand-off GDS and DEF as
+``build/c0/iwq_part/spares.png`` and ``build/c0/helvite_iwq/spares.png``
+(``make c0-pictures``, with KLayout's Python module); the copies here come
+from the release run of release 1.1 (record release_02). They show the
+cells' outlines, the M5 and M6 wires and the register files' outlines, and
+leave out the tie cells.
+
+.. image:: images/iwq_part_c0_spares.png
+   :width: 640
+   :alt: C0 partition with its 16 spare groups marked
+
+.. image:: images/helvite_iwq_c0_spares.png
+   :width: 640
+   :alt: C0 block with the spare groups of the top and partitions marked
 

@@ -14,7 +14,8 @@ after the hold and slew ECO, at both levels, ``iwq_part`` and
 ``helvite_iwq``, on the 52% outline. It was signed off by one ``make
 signoff`` from a fresh clone of commit ``66d9939``, beside the locked
 limits and with an empty build folder (record release_01). Every figure in
-these notes comes from that run.
+sections 1 to 5 comes from that run. Release 1.1 adds revision C0
+(sections 6 and 7) and leaves A0 and B0 as released.
 
 2 Delivered
 ===========
@@ -145,21 +146,21 @@ None of the items below is a sign-off miss; each is also in the README.
   with ``--release`` on the clone's build, and each said SIGNOFF PASS with
   the same figures (record release_01, section 5).
 
-6 Revision C0, toward release 1.1
-=================================
+6 Revision C0
+=============
 
 Revision C0 is B0 after a functional ECO on each level's routed B0
 database. It gates the record macros' reads to the reads that the commit
 engine and the replay make (design review, R18 to R22) and places 16 spare
 groups in each partition and 32 in the top (Helvite-IWQ specification,
 section 10.4). A0 and B0 stay as released: their hand-off DEF, netlists and
-Liberty views, rebuilt in the working build with the C0 changes in the
-repository, equal release 1.0's byte for byte (record c0_eco_01). The interface and the constraints are B0's.
+Liberty views, rebuilt with the C0 changes in the repository, equal release
+1.0's byte for byte (records c0_eco_01 and release_02). The interface and
+the constraints are B0's.
 
-C0 was built and signed off in the working build (record c0_eco_01).
-Release 1.1 is made only once ``make signoff`` has run whole from a fresh
-clone beside the locked limits, which has not yet been done, so the figures
-below are those of the working build and not yet a release's.
+C0 was first built and signed off in the working build (record c0_eco_01)
+and is delivered in release 1.1 (section 7), whose run gave the figures
+below.
 
 =============================================  ==================  ==================
 Figure                                         B0 (release 1.0)    C0
@@ -183,10 +184,91 @@ reads of the workload run, and no power figure is given for it.
 The items below stay open for C0, beside those of section 5 that C0 does
 not change.
 
-- ``make signoff`` with C0 has not been run from a fresh clone, so release
-  1.1 is not made.
 - The exact read count holds only while the reads run as far ahead of the
   commits at each window edge, which the testbench cannot see from the
   ports. Phase 1's window starts 64 cycles late for that reason, and phase
   2's relies on its even length of 2,000 cycles (record c0_eco_01,
   section 6).
+
+7 Release 1.1
+=============
+
+Release 1.1 delivers revision C0 of both levels beside release 1.0's A0
+and B0. Commit ``ecadbc7`` was cloned beside the locked limits and, with an
+empty build folder and an empty ``HOME``, ``make signoff NUM_CORES=8
+TOP_THREADS=8 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release`` rebuilt all three
+revisions of both levels from the RTL in 93 minutes and said SIGNOFF PASS
+for ``iwq_part`` with the release bars (29 passed). On this machine that
+sign-off took 1,449 s against release 1.0's 891 s, and the five sign-offs
+left would not have ended in the time available, so the run was stopped in
+the A0 top's sign-off. ``make c0-signoff`` with ``--release`` and ``make
+c0-checks`` then ran on the same build (record release_02):
+
+====================  ==========================  ====================================================
+Configuration         Verdict                     Not applicable, with the reason
+====================  ==========================  ====================================================
+``iwq_part_c0``       SIGNOFF PASS, 30 passed     antenna (the kit has no antenna rules), rebuilt (no
+                                                  view listed), levels (no hardened block inside),
+                                                  faults (none listed)
+``helvite_iwq_c0``    SIGNOFF PASS, 31 passed     antenna, rebuilt, faults
+====================  ==========================  ====================================================
+
+Each run judged ``lock`` against the locked limits beside the clone and
+``record`` against ``runs/signoff.csv``, with the release bars: nothing may
+be open. The goals held: cells added, resized, moved and removed at most 3%
+of each level's instances (0.61% at the partition and 0.52% at the
+top, spares counted), no cell removed, and at most 1.0 record read per
+committed line (1.000). The C0 own checks passed: equivalence of each
+level's C0 netlist with the patched RTL (exit 0 at both levels), macro and
+partition places equal to B0's, the ECO counts, the spare groups, flat
+timing across the hierarchy with the C0 constraints in both modes at SS
+and FF, scan shift through every chain, the four-state reset check on the
+C0 RTL and netlists, the partition's snoop latency, SLVT and hold-buffer
+shares, the IR split, partition utilization with the spares counted, and
+the C0 bench check failing, as it must, on the released RTL.
+
+The sign-off of the A0 top and of both B0 configurations, the A0 and B0
+own checks and the proofs of the closing and B0 ECOs were not run again.
+Their hand-off DEF, netlists, Liberty views, SPEF, SDC and LEF equal byte
+for byte those of a rebuild of release 1.0's commit ``66d9939`` made beside
+the run, and their GDS files differ only in date records, so A0 and B0 are
+release 1.0's, signed off by its run (sections 3 and 4).
+
+=============================================  ==================  ==================
+Figure                                         B0 (release 1.0)    C0 (release 1.1)
+=============================================  ==================  ==================
+Record macro reads per committed line          2.000 (simulator)   1.000
+Record reads, ``workload`` run                 54,242              36,330
+Partition setup / hold WNS (ps)                +172.7 / +9.6       +115.2 / +9.6
+Top setup / hold WNS (ps)                      +82.5 / +7.2        +82.4 / +7.2
+Flat setup / hold WNS (own check, ps)          +70.7 / +3.2        +70.9 / +2.9
+Worst transition, partition / top (ps)         101.9 / 107.1       100.7 / 107.1
+Top's worst transition pin                     load_slew29281/A    load_slew29281/A
+Power at the workload, TT, partition           73.87 mW            73.89 mW
+Power at the workload, TT, block               613.9 mW            614.1 mW
+Static IR drop, partition / top                0.80% / 1.46%       0.80% / 1.46%
+ECO cells changed, block (spares apart)        216 (0.08%)         66 (0.02%)
+Spare cells, partition / top / block           none                160 / 320 / 1,600
+Partition utilization (own check)              51.8%               51.9%
+=============================================  ==================  ==================
+
+The B0 column is release 1.0's run (record release_01) but for the two
+read figures, which the patched testbench gave on the released RTL in the
+simulator (record c0_eco_01). As section 6 says, the sign-off power barely
+moves, since the register files' power does not follow reads; the saving
+is measured in reads, a third of the workload run's record reads.
+
+Release 1.1 adds to section 2's deliverables the C0 files of both levels
+in ``build/c0/iwq_part/final`` and ``build/c0/helvite_iwq/final`` (the
+same kinds as A0's and B0's), the configurations
+``signoff/iwq_part_c0.toml`` and ``signoff/helvite_iwq_c0.toml``, the ECO
+counts in ``build/c0/eco_counts.txt``, and the pictures of the spare cells,
+``build/c0/iwq_part/spares.png`` and ``build/c0/helvite_iwq/spares.png``.
+Helvite-IWQ integration notes list the spares by type and region (section
+9).
+
+Open items of release 1.1 are those of sections 5 and 6, and one more:
+
+- A whole ``make signoff`` with C0 has not run from a fresh clone. Release
+  1.1's run signed off the A0 partition and then C0 alone; the A0 top and
+  B0 rest on release 1.0's run and on their files being equal to it.

@@ -44,3 +44,6 @@ release_01,iwq_part_b0,eco,172.7,0,9.6,0,0,3825.0,51.8,66d9939
 release_01,helvite_iwq_b0,eco,82.5,0,7.2,0,0,7145.2,64.7,66d9939
 c0_eco_01,iwq_part_c0,eco,115.2,0,9.6,0,0,3839.8,51.9,490819f
 c0_eco_01,helvite_iwq_c0,eco,82.4,0,7.2,0,0,7173.7,64.7,490819f
+release_02,iwq_part,final,172.7,0,14.6,0,0,3823.6,51.8,ecadbc7
+release_02,iwq_part_c0,eco,115.2,0,9.6,0,0,3839.8,51.9,ecadbc7
+release_02,helvite_iwq_c0,eco,82.4,0,7.2,0,0,7173.7,64.7,ecadbc7
