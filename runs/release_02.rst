@@ -77,6 +77,11 @@ rebuild of release 1.0's commit (section 3), and release 1.0's run (record relea
 with those checks and proofs. A whole ``make signoff`` with C0 from a fresh
 clone has therefore not been run.
 
+A dry run of continuous integration (``.ci/run`` in another fresh clone of
+``ecadbc7``, empty ``HOME``) passed in 2,417 s from 17:11, its first 27
+minutes beside the last C0 checks; on the machine before it had taken
+1,551 s.
+
 2 Stages
 ========
 
