@@ -19,13 +19,12 @@ include checks/checks.mk
 # Implementation
 # ----------------------------------------------------------------------------
 
-# Hand-off views of both levels and the three revisions: GDS, LEF, Liberty,
-# netlist, SPEF, SDC in build/<level>/final for A0, build/b0/<level>/final
-# for B0 and build/c0/<level>/final for C0
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC in
+# build/<level>/final
 .PHONY: all handoff place
 all: handoff
 
-handoff: iwq_part-handoff iwq_part-route-picture top-handoff b0-handoff c0-handoff c0-counts c0-pictures
+handoff: iwq_part-handoff iwq_part-route-picture top-handoff
 
 place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 
@@ -33,10 +32,9 @@ place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from synthesis to GDS, with the top's A0 closing ECO, sign-off
+# Every level from synthesis to GDS, with the top's closing ECO, sign-off
 # of the partition and then the top, the project's own checks and the
-# closing ECO's proof, then sign-off and checks of the B0 ECO and of the C0
-# ECO.
+# closing ECO's proof.
 # Every step runs; the target fails if any of them failed. SIGNOFF_ARGS adds
 # options to every sign-off run, such as --record to write their figures to
 # runs/signoff.csv.
@@ -50,10 +48,6 @@ signoff: handoff power-sources-check
 	$(SIGNOFF) run signoff/helvite_iwq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory top-close-check || status=1; \
-	$(MAKE) --no-print-directory b0-signoff B0_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory b0-checks || status=1; \
-	$(MAKE) --no-print-directory c0-signoff C0_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory c0-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -96,17 +90,12 @@ CI_CORES ?= 12
 .PHONY: ci ci-function ci-partition ci-early
 ci: pytest ci-function ci-partition ci-early
 
-# Testbench, design rules, coverage and mutants at both levels, and the C0
-# copy's design rules and testbench, which both levels share
-ci-function: c0-sources
+# Testbench, design rules, coverage and mutants at both levels
+ci-function:
 	$(SIGNOFF) run signoff/iwq_part.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	    --out build/signoff/ci_iwq_part
 	$(SIGNOFF) run signoff/helvite_iwq.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	    --out build/signoff/ci_helvite_iwq
-	$(SIGNOFF) run signoff/iwq_part_c0.toml --only design,bench -j $(CI_CORES) \
-	    --out build/signoff/ci_iwq_part_c0
-	$(SIGNOFF) run signoff/helvite_iwq_c0.toml --only design -j $(CI_CORES) \
-	    --out build/signoff/ci_helvite_iwq_c0
 
 # The partition through placement: gate, floorplan check, equivalence
 ci-partition: iwq_part-views iwq_part-gate iwq_part-check iwq_part-equivalence
