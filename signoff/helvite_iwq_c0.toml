@@ -186,7 +186,7 @@ reason = "scan flops replace the plain ones and are stitched by placement; the R
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps in a checkerboard of the two rails, 22.032 um apart along each row
+# Bumps in a checkerboard of the two rails, 21.87 um apart along each row
 # and 45 um between rows, with a column on every partition's middle; each
 # 16 um pad feeds every strap of its rail beneath it at three points 6 um
 # apart (Helvite-IWQ timing budgets, section 5)
@@ -642,8 +642,8 @@ top_supply_layer = "M9"
 # Coverage
 # ----------------------------------------------------------------------------
 
-# The six state codes leave 3'b101 and 3'b111 unused
+# The five state codes leave 3'b101, 3'b110 and 3'b111 unused
 [[coverage.exclude]]
 module = "iwq_snoop_match"
 text   = ["default: begin"]
-reason = "state_q is reset to FREE and only ever loaded with one of the six state codes, so no entry reaches 3'b101 or 3'b111"
+reason = "state_q is reset to FREE and only ever loaded with one of the five state codes (FREE, LOST, PEND, IN_WINDOW, OWNED), so no entry reaches 3'b101, 3'b110 or 3'b111"

@@ -192,8 +192,8 @@ top_supply_layer = "M6"
 # Coverage
 # ----------------------------------------------------------------------------
 
-# The six state codes leave 3'b101 and 3'b111 unused
+# The five state codes leave 3'b101, 3'b110 and 3'b111 unused
 [[coverage.exclude]]
 module = "iwq_snoop_match"
 text   = ["default: begin"]
-reason = "state_q is reset to FREE and only ever loaded with one of the six state codes, so no entry reaches 3'b101 or 3'b111"
+reason = "state_q is reset to FREE and only ever loaded with one of the five state codes (FREE, LOST, PEND, IN_WINDOW, OWNED), so no entry reaches 3'b101, 3'b110 or 3'b111"

@@ -2,7 +2,7 @@
 # global_route.tcl    Routing layers and reserve for global routing
 # ============================================================================
 
-# A quarter of each layer is held back for pin access, but a fifth of the
+# A quarter of each layer is held back for pin access, but 15% of the
 # horizontal M2, M4 and M6. With a quarter, 11 gcell edges on them ended a
 # track over at the west edge's fabric pins (tightest 97% at 18.2, 95.8 um);
 # they were 22%, 32% and 32% used across the die.
