@@ -212,8 +212,8 @@ check [expr {[llength $lengths] == 4 && [llength $broken] == 0}] "4 chains from 
 check [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chains balanced: $lengths"
 
 # Every flop is a scan flop on a chain, but for reset synchronizers (with
-# an asynchronous clear) and first stages whose data come from a flop of
-# another clock root
+# an asynchronous clear), first stages whose data come from a flop of
+# another clock root, and the spare groups' unclocked flops
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -242,6 +242,13 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[string match DFFASR* $master]} {
+        continue
+    }
+
+    # A spare group's flop takes no clock and joins no chain
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" \
+            && [string match spare_*_tie_net [$clock_net getName]]} {
         continue
     }
     set source [$inst findITerm D]

@@ -82,6 +82,18 @@ export DONT_BUFFER_PORTS                = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL     = $(HELVITE_TOP_DIR)spine_placement.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(HELVITE_TOP_DIR)scan_stitch.tcl
 
+# Thirty-two spare groups after global placement: four beside each stop,
+# among the half of its registers that lies nearest together, three beside
+# each pair arbiter, one each beside the snoop arbiter and merge, two in
+# the APB block
+export POST_GLOBAL_PLACE_TCL = $(HELVITE_TOP_DIR)../common/spare_cells.tcl
+export SPARE_REGIONS = {stop0 4 u_stop_0.* core} {stop1 4 u_stop_1.* core} \
+                       {stop2 4 u_stop_2.* core} {stop3 4 u_stop_3.* core} \
+                       {pair0 3 g_pair?0?.*} {pair1 3 g_pair?1?.*} \
+                       {pair2 3 g_pair?2?.*} {pair3 3 g_pair?3?.*} \
+                       {snoop_arb 1 u_snoop_arb.*} {snoop_merge 1 u_snoop_merge.*} \
+                       {apb 2 u_apb_regs.*}
+
 # The repair after placement reloads the design without the flow's barred cells
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HELVITE_TOP_DIR)../common/dont_use.tcl
 

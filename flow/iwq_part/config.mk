@@ -45,6 +45,16 @@ export IO_PLACER_V           = M5
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(dir $(DESIGN_CONFIG))../common/scan_stitch.tcl
+
+# Sixteen spare groups after global placement: four in the ingress band,
+# two beside each record macro, four in the entry array and four among the
+# commit staging registers
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))../common/spare_cells.tcl
+export SPARE_REGIONS = {ingress 4 u_ingress.*} \
+                       {record_hdr 2 macro=u_record_hdr.u_macro} \
+                       {record_be 2 macro=u_record_be.u_macro} \
+                       {entry 4 u_snoop_match.*} \
+                       {staging 4 u_commit.stage_*,u_commit.record_*,u_commit.cmt_*}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))../common/dont_use.tcl
 
 export PLACE_DENSITY                    = 0.60
