@@ -106,7 +106,7 @@ $(call stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,$$($(1)_COMMON)/scan_st
     $$($(1)_ORFS) do-3_1_place_gp_skip_io)
 $(call stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,,\
     $$($(1)_ORFS) do-3_2_place_iop)
-$(call stage,$(1),3_3_place_gp,3_2_place_iop,,\
+$(call stage,$(1),3_3_place_gp,3_2_place_iop,$$($(1)_COMMON)/spare_cells.tcl,\
     $$($(1)_ORFS) do-3_3_place_gp)
 $(call stage,$(1),3_4_place_resized,3_3_place_gp,,\
     $$($(1)_ORFS) do-3_4_place_resized)

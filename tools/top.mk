@@ -116,7 +116,8 @@ $(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,\
     $(TOP_ORFS_MAKE) do-3_1_place_gp_skip_io))
 $(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io,,,\
     $(TOP_ORFS_MAKE) do-3_2_place_iop))
-$(eval $(call top_stage,3_3_place_gp,3_2_place_iop,,,\
+$(eval $(call top_stage,3_3_place_gp,3_2_place_iop,$(TOP_COMMON)/spare_cells.tcl,\
+    POST_GLOBAL_PLACE_TCL SPARE_REGIONS,\
     $(TOP_ORFS_MAKE) do-3_3_place_gp))
 $(eval $(call top_stage,3_4_place_resized,3_3_place_gp,,,\
     $(TOP_ORFS_MAKE) do-3_4_place_resized))
