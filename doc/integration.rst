@@ -79,7 +79,8 @@ Signal           Requirement
 ``core_clk``     850 MHz in the functional mode and 100 MHz in scan shift. It enters on the
                  north edge between partitions 1 and 2 and feeds a tree rooted at the
                  spine's center
-``pclk``         100 MHz, asynchronous to ``core_clk``. 100 MHz in scan shift
+``pclk``         100 MHz, asynchronous to ``core_clk``. 100 MHz in scan shift. It may
+                 stop between accesses
 ``core_rst_n``   Asserted asynchronously, released at any time. The root ports and the fabric
                  stops must be reset by the same signal
 ``presetn``      Asserted asynchronously. Resets only the APB bridge
@@ -95,10 +96,16 @@ earlier than that section allows.
 The fabric's home must keep the rules of Helvite-IWQ interface, section 5.5,
 or lines can commit without ownership. It returns commit credits whatever
 snoops it holds, and sends no snoop of a line until the grant credit that
-answers its last grant of that line has arrived. A commit leaves the port the
-owner of its line. A snoop answered ahead completes on the port's next commit
-of that line that is delivered at or after the decision edge, four cycles
-before the response, which may be before the response arrives.
+answers its last grant of that line has arrived. It leaves a granted line with
+its port long enough to commit, or two ports that write one line can stop each
+other for good. A snoop sent 4 or more cycles after a grant of its line finds
+the granted line already in the port's launch window if it is at the head of
+its queue and the window has room and holds no other line of that address. A
+line behind others, or facing a full window, needs the home to wait for its
+commit or for the home's own time-out. A commit leaves the port the owner of
+its line. A snoop answered ahead completes on the port's next commit of that
+line that is delivered at or after the decision edge, four cycles before the
+response, which may be before the response arrives.
 
 The port budgets that the chip must meet at the block's pins are given in
 Helvite-IWQ specification, section 8.1. They count from the mean clock

@@ -106,8 +106,10 @@ functional mode.
 ------------
 
 A posted write moves at every edge at which ``rp{p}_valid`` and ``rp{p}_ready``
-are both 1. One transfer carries one 64-byte line. The block keeps ``hdr``,
-``data`` and ``be`` unchanged and sends them on the commit. The line address is
+are both 1. One transfer carries one 64-byte line. ``rp{p}_valid`` may fall,
+and ``hdr``, ``data`` and ``be`` may change, before the transfer, and only their
+values at the transfer edge are taken. The block keeps ``hdr``, ``data`` and
+``be`` unchanged and sends them on the commit. The line address is
 ``hdr[45:0]``; bits 63 to 46 of the header are carried and not interpreted.
 ``rp{p}_ready`` does not depend on ``rp{p}_valid`` in the same cycle.
 
@@ -122,6 +124,10 @@ then holds ``rp{p}_ready`` low. ``rp{p}_ready`` is also low while:
   top is not taking requests);
 - the port is disabled by its bit of ``CTRL`` (section 8);
 - the core reset is asserted, and until edge 4 after its release (section 7).
+
+While its stop sends no request to the fabric, a port accepts at most
+``REQ_FIFO`` + ``REQ_BUFFER`` lines beyond those whose requests the stop has
+sent.
 
 A port with a free entry, room in its request FIFO and no reset raises
 ``rp{p}_ready`` within two cycles and accepts one line a cycle.
@@ -205,6 +211,9 @@ At its decision edge (section 6), each port compares the snoop with its queue:
 
 A partial-tag match on a different line (a false match) only costs a replay.
 
+The fabric may snoop a line that no port holds, and may snoop a line again
+before an earlier snoop of it has completed. Each snoop is answered on its own.
+
 5.4 Replay
 ----------
 
@@ -234,6 +243,11 @@ follow these rules, and the testbench holds the block to them.
   until that snoop has completed.
 - After a grant of X, the home sends no snoop of X until the grant credit that
   answers that grant (section 5.1) has arrived.
+- The home leaves a granted line with its port long enough to commit. A snoop
+  of X on the pins 4 or more cycles after a grant of X finds the granted line
+  already in the launch window if it is at the head of its queue and the window
+  has room and holds no other line of X. A line behind others, or facing a full
+  window, needs the home to wait for its commit or for the home's own time-out.
 - For a snoop of X on pins in cycle S with its response in cycle R (R = S + 8
   without contention), the port's decision is at edge R - 4. A commit of X
   delivered before cycle R - 4 was ordered before the snoop.
@@ -251,6 +265,12 @@ follow these rules, and the testbench holds the block to them.
 
 The cycle in which an input first has effect, counted from the cycle in which
 it is on the pins, is given in the table below. These hold without contention.
+A snoop on the pins in cycle S is without contention when it is chosen in cycle
+S + 1. This means that no snoop of another stop is chosen in that cycle, that
+no snoop of its own stop waits ahead of it, and that its stop holds a response
+credit that was on ``fab{s}_srsp_credit`` in cycle S - 1 or earlier and that no
+earlier snoop has reserved. If the only free credit reaches the pins in cycle
+S, the response takes 9 cycles.
 
 ==================================  =====  ===================================================
 Event                               Cycle  Note
@@ -265,6 +285,12 @@ Merge register                      7
 Response on ``fab{s}_srsp_*``       8      The snoop latency is 8 cycles
 Grant on ``fab{s}_gnt_*``           0
 Grant applied to the entry          4      Same edge as a snoop presented in the same cycle
+Owned head line enters the window   7      With ``cmt_avail`` at the partition's pins, when
+                                           the window has room and holds no line of its
+                                           address. A snoop on the pins in cycles 0 to 3
+                                           takes it, and a later one finds it in the window
+Commit on ``fab{s}_cmt_*``          13     With a commit credit and the other port of the
+                                           pair idle
 ==================================  =====  ===================================================
 
 A grant and a snoop of the same line that reach an entry at the same edge are
@@ -304,10 +330,11 @@ A core reset alone empties every queue, drops all ownership and every line not
 yet delivered, clears every credit counter, every generation bit and the
 registers of section 8, and returns no credit until cycle 4 after release.
 Every fabric output, payloads included, is 0 from the fourth edge after
-``core_rst_n`` falls until the first transfer after its release. An entry's
-first request after a core reset carries generation bit 1. The root ports and the fabric
-share the core reset, so the fabric drops its state too. While ``core_rst_n``
-is low, no port accepts a transfer, and no input valid or credit has effect.
+``core_rst_n`` falls until the first transfer on its channel after the
+release. An entry's first request after a core reset carries generation bit 1.
+The root ports and the fabric share the core reset, so the fabric drops its
+state too. While ``core_rst_n`` is low, no port accepts a transfer, and no
+input valid or credit has effect.
 
 The outputs that signal a transfer are gated by the outputs of the core reset
 synchronizers, which fall with ``core_rst_n``. ``pready`` is gated in the same way by the
@@ -339,8 +366,13 @@ and completes without error.
 
 An access whose access phase begins while ``core_rst_n`` is low, or within two
 ``pclk`` cycles after it rises, completes in its first access cycle with
-``pslverr`` = 1 and ``prdata`` = 0. An access already waiting when
-``core_rst_n`` falls completes within three ``pclk`` cycles with ``pslverr`` = 1.
+``pslverr`` = 1 and ``prdata`` = 0. One that begins later completes normally,
+but in silicon one that begins in the third ``pclk`` cycle after the rise may
+still be refused. An access set up in the first ``pclk`` cycle after
+``presetn`` rises is taken one cycle late, so these rules apply as if its
+access phase began one ``pclk`` cycle later, and its error completes in its
+second access cycle. An access already waiting when ``core_rst_n`` falls
+completes within three ``pclk`` cycles with ``pslverr`` = 1.
 
 8.2 Map
 -------
@@ -361,6 +393,13 @@ Offset              Name    Access  Reset       Bits
 A port whose enable bit is 0 holds ``rp{p}_ready`` low and completes the lines
 it holds. The counters and ``CTRL`` are cleared by the core reset, not by
 ``presetn``.
+
+A read returns the register as it stood at one core edge between the access's
+setup phase and its completion. COMMIT counts a line one cycle before it is on
+``fab{s}_cmt_*``, SNPHIT counts a hit two cycles before its response is on
+``fab{s}_srsp_*``, and REPLAY counts a replay when the partition passes it to
+its request buffer in the top, which may hold it until the stop has a request
+credit.
 
 9 Partition pins
 ================
@@ -412,3 +451,13 @@ A line whose ``cmt_go`` is at the partition's pins in cycle g is on
 partition removes it from its launch window at that edge. A snoop decided at
 edge g + 4 still sees it and answers ahead, as section 5.5 requires, and a
 snoop decided at edge g + 5 no longer does.
+
+Each ``sts_*`` output changes in the cycle in which its event is on the pins:
+``sts_commits`` with ``cmt_valid``, ``sts_replays`` with the replay on
+``req_*``, and ``sts_snoop_hits`` with ``srsp_hit``. ``sts_occupancy`` counts a
+line from the cycle after its transfer to the cycle after its ``cmt_go``.
+
+The partition's inputs keep the top's rules as the top relays them. Inputs
+count from the first edge at which ``core_rst_n`` is high. A grant follows its
+request. A snoop of a line granted to the partition is on ``snp_*`` no earlier
+than the grant is on ``gnt_*``. Each ``cmt_go`` spends one ``cmt_avail``.

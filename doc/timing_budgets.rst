@@ -112,10 +112,10 @@ in the table below. Each comes with a false path for hold on the same paths.
 ==========================  ======================  =====================================================
 Paths                       Bound                   Reason
 ==========================  ======================  =====================================================
-From ``core_rst_n``         One core period         Through the synchronizer's clear to ``rp{p}_ready``
+From ``core_rst_n``         Two core periods        Through the synchronizer's clear to ``rp{p}_ready``
                                                     and the fabric valids and credits, which leaves
-                                                    646 ps for ``rp{p}_ready`` and 536 ps for ``fab*``
-                                                    after their output budgets in func
+                                                    1,823 ps for ``rp{p}_ready`` and 1,713 ps for
+                                                    ``fab*`` after their output budgets in func
 From ``presetn``            One ``pclk`` period     Through the synchronizer's clear to ``pready``
 ``pclk`` to ``core_clk``    Period of the faster    Request toggle and the words it qualifies
 and back                    clock                   (1176.5 ps in func, 10 ns in shift)
