@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/checks.mk
 include tools/b0.mk
+include tools/sim.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -88,7 +89,7 @@ pytest:
 CI_CORES ?= 12
 
 .PHONY: ci ci-function ci-partition ci-early
-ci: pytest ci-function ci-partition ci-early
+ci: pytest ci-function ci-partition ci-early bench-units
 
 # Testbench, design rules, coverage and mutants at both levels
 ci-function:

@@ -74,7 +74,8 @@
       "+test=apb_regs",
       "+test=review_cases",
       "+test=review_cases_2",
-      "+test=entries"
+      "+test=entries",
+      "+test=false_match"
     ]
   },
   "spec": "doc/interface.rst",
