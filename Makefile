@@ -25,9 +25,27 @@ include checks/checks.mk
 .PHONY: all handoff place
 all: handoff
 
-handoff: iwq_part-handoff iwq_part-route-picture top-handoff
+handoff: iwq_part-handoff iwq_part-route-picture top-handoff spare-pictures
 
 place: iwq_part-views iwq_part-picture iwq_part-check top-place-check
+
+# Pictures of both layouts with the spare cells marked, from the hand-off
+# GDS and DEF (KLayout's Python module)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(foreach vt,R L SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    --lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(BUILD)/iwq_part/spares.png: $(BUILD)/iwq_part/stamps/handoff.out flow/common/spare_picture.py
+	$(PICTURE_PYTHON) flow/common/spare_picture.py --gds $(BUILD)/iwq_part/final/iwq_part.gds \
+	    --def $(BUILD)/iwq_part/final/iwq_part.def $(PICTURE_LEFS) --png $@
+
+$(TOP_BUILD)/spares.png: $(BUILD)/iwq_part/stamps/handoff.out $(TOP_STAMPS)/handoff.out flow/common/spare_picture.py
+	$(PICTURE_PYTHON) flow/common/spare_picture.py --gds $(TOP_FINAL)/helvite_iwq.gds \
+	    --def $(TOP_FINAL)/helvite_iwq.def --part-def $(BUILD)/iwq_part/final/iwq_part.def \
+	    $(PICTURE_LEFS) --lef $(BUILD)/iwq_part/final/iwq_part.lef --png $@
+
+.PHONY: spare-pictures
+spare-pictures: $(BUILD)/iwq_part/spares.png $(TOP_BUILD)/spares.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

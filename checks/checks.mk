@@ -13,8 +13,7 @@ export FLOW_HOME
 # Inputs
 # ----------------------------------------------------------------------------
 
-# Each revision's hand-off folders and sign-off reports; B0's own checks
-# name theirs on make's command line
+# Each level's hand-off folder and sign-off report
 CHECK_PART_FINAL  ?= $(CHECKS_ROOT)/build/iwq_part/final
 CHECK_TOP_FINAL   ?= $(CHECKS_ROOT)/build/helvite_iwq/final
 CHECK_PART_REPORT ?= $(CHECKS_ROOT)/build/signoff/iwq_part/report.json
@@ -99,8 +98,10 @@ checks-flat: $(CHECK_TOP_V) $(CHECK_TOP_SPEF)
 
 CHECK_TARGETS := $(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/targets.py
 
-.PHONY: checks-targets checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration
-checks-targets: checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration
+.PHONY: checks-targets checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration \
+    checks-spares
+checks-targets: checks-utilization checks-slvt checks-hold checks-ir checks-clock checks-snoop checks-integration \
+    checks-spares
 
 checks-utilization:
 	$(call run_check,$(CHECK_TARGETS) utilization --def-file $(CHECK_PART_DEF),utilization)
@@ -129,6 +130,13 @@ checks-snoop:
 	    --out $(CHECKS_OUT)/iwq_part/snoop_rtl $(CHECK_PART_RTL),snoop_rtl)
 	$(call run_check,$(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/snoop_latency.py --view netlist --ports $(CHECK_PART_V) \
 	    --out $(CHECKS_OUT)/iwq_part/snoop_netlist $(CHECK_PART_V),snoop_netlist)
+
+# Spare groups by region and kind, each with its inputs on its tie cell and
+# its outputs open
+checks-spares:
+	$(call run_check,$(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/spares.py --def-file $(CHECK_PART_DEF) --groups 16,spares_iwq_part)
+	$(call run_check,$(CHECKS_PYTHON) $(CHECKS_ROOT)/checks/spares.py --def-file $(CHECK_TOP_FINAL)/helvite_iwq.def \
+	    --groups 32,spares_helvite_iwq)
 
 # The block's crossing exceptions for the chip's SDC, on its slow view
 checks-integration:
