@@ -86,7 +86,7 @@ reason = "Helvite-IWQ interface, section 8: paddr[1:0] is ignored, and CTRL, the
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "outside pin; released through two-flop synchronizers in core_clk and, to refuse APB accesses, in pclk"
+reason = "outside pin; asserted at once and released through two-flop synchronizers in core_clk and in pclk. The pclk one refuses APB accesses. Only the APB slave's request_q and pslverr_q take its asynchronous fall, and whatever each captures, a waiting access is answered with pslverr at that edge or the next and the handshake returns to idle"
 
 [[crossing]]
 scheme = "reset"

@@ -25,13 +25,15 @@ module iwq_apb_core_reset_tb;
     // ------------------------------------------------------------------------
 
     // The flops that take the core's state at the pclk edge of the fall, and
-    // the values that a late or metastable capture leaves in them. Split a:
-    // busy_q takes the fall and request_q does not. Split b: pready_q takes
-    // the fall, pslverr_q and prdata_q do not and keep the values they held
-    // before the edge (held_*). A path that does not exist stops
-    // elaboration, so the run ends without BENCH PASS.
+    // the values that a late or metastable capture leaves in them. The fall
+    // comes before the edge, so a flop that is not forced takes it. Split a:
+    // busy_q takes the fall and request_q does not. Split b: pslverr_q and
+    // prdata_q miss the fall and keep the values they held before the edge
+    // (held_*). Split c: request_q misses the fall. A path that does not
+    // exist stops elaboration, so the run ends without BENCH PASS.
     logic        held_pslverr;
     logic [31:0] held_prdata;
+    logic        held_request;
 
     task automatic force_split(string split);
         case (split)
@@ -40,9 +42,11 @@ module iwq_apb_core_reset_tb;
                 force u_apb_regs.u_slave.request_q = 1'b1;
             end
             "b": begin
-                force u_apb_regs.u_slave.pready_q  = 1'b1;
                 force u_apb_regs.u_slave.pslverr_q = held_pslverr;
                 force u_apb_regs.u_slave.prdata_q  = held_prdata;
+            end
+            "c": begin
+                force u_apb_regs.u_slave.request_q = held_request;
             end
             default: ;
         endcase
@@ -55,9 +59,11 @@ module iwq_apb_core_reset_tb;
                 release u_apb_regs.u_slave.request_q;
             end
             "b": begin
-                release u_apb_regs.u_slave.pready_q;
                 release u_apb_regs.u_slave.pslverr_q;
                 release u_apb_regs.u_slave.prdata_q;
+            end
+            "c": begin
+                release u_apb_regs.u_slave.request_q;
             end
             default: ;
         endcase
@@ -67,8 +73,8 @@ module iwq_apb_core_reset_tb;
     function automatic bit split_held(string split);
         case (split)
             "a": return u_apb_regs.u_slave.busy_q === 1'b0 && u_apb_regs.u_slave.request_q === 1'b1;
-            "b": return u_apb_regs.u_slave.pready_q === 1'b1 && u_apb_regs.u_slave.pslverr_q === held_pslverr &&
-                        u_apb_regs.u_slave.prdata_q === held_prdata;
+            "b": return u_apb_regs.u_slave.pslverr_q === held_pslverr && u_apb_regs.u_slave.prdata_q === held_prdata;
+            "c": return u_apb_regs.u_slave.request_q === held_request;
             default: return 1;
         endcase
     endfunction
@@ -227,8 +233,9 @@ module iwq_apb_core_reset_tb;
                 wait (psel === 1'b1);
                 #(PCLK_NS / 2.0 - FALL_LEAD_NS);
                 if (edge_name == "wait") #(PCLK_NS);
-                held_pslverr = pslverr;
-                held_prdata  = prdata;
+                held_pslverr = u_apb_regs.u_slave.pslverr_q;
+                held_prdata  = u_apb_regs.u_slave.prdata_q;
+                held_request = u_apb_regs.u_slave.request_q;
                 core_rst_n   = 1'b0;
                 fall         = $realtime;
                 @(posedge pclk);
@@ -266,6 +273,8 @@ module iwq_apb_core_reset_tb;
         reset_case("a", "wait");
         reset_case("b", "start");
         reset_case("b", "wait");
+        reset_case("c", "start");
+        reset_case("c", "wait");
         errors += u_apb.errors;
         $display("%0d errors", errors);
         if (errors == 0) $display("BENCH PASS");
