@@ -311,7 +311,8 @@ response pins.
 ``core_rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. Edge 0 is the first rising edge of ``core_clk`` at which the
 synchronizer's first stage captures ``core_rst_n`` high. In silicon edge 0 may
-be one edge later than in simulation.
+be one edge later than in simulation, and the internal state may be reset one
+edge later than the table gives.
 
 ============================================  ==========================================
 Event                                         When
@@ -372,7 +373,7 @@ still be refused. An access set up in the first ``pclk`` cycle after
 ``presetn`` rises is taken one cycle late, so these rules apply as if its
 access phase began one ``pclk`` cycle later, and its error completes in its
 second access cycle. An access already waiting when ``core_rst_n`` falls
-completes within three ``pclk`` cycles with ``pslverr`` = 1.
+completes within three ``pclk`` cycles with ``pslverr`` = 1 and ``prdata`` = 0.
 
 8.2 Map
 -------

@@ -103,7 +103,9 @@ stages follow it. The first is in ``iwq_reset_ctrl``. The second is one flop for
 each partition and each top unit, placed beside it, so that each last stage
 drives only a local net. The functional registers take the second stage's
 output as a synchronous reset, and only the synchronizers need flops with an
-asynchronous clear.
+asynchronous clear. Tree stage 1 takes the synchronizer's output while it can
+still fall between edges. A late capture there resets the functional registers
+one edge later and does not move the release.
 
 The release is traced in the table below, with edge 0 as defined in Helvite-IWQ
 interface, section 7.1.
@@ -147,8 +149,24 @@ synchronizer in the ``pclk`` domain. It resets only the bridge, and root-port
 and fabric traffic continue. The slave holds ``pready`` low while its reset is
 asserted and decodes a transfer from ``psel`` and ``penable``, so a transfer
 that starts in the first ``pclk`` cycle after ``presetn`` rises completes
-normally. The bridge sees the core reset through a two-flop synchronizer in the
-``pclk`` domain and answers accesses with an error while it is asserted.
+normally. The slave's registers take the ``presetn`` synchronizer's output as a
+synchronous reset. It is still low at the edge after the one that first meets
+the fall, so a register that misses the fall is reset one edge later while
+``pready`` is already held low.
+
+The bridge sees the core reset through a second two-flop synchronizer in the
+``pclk`` domain. Its output falls with ``core_rst_n`` and rises at the second
+``pclk`` edge after the release. While it is low, an access is refused in its
+first access cycle and a waiting access is answered at the next edge, both
+with ``pslverr`` = 1 and ``prdata`` = 0. The fall is asynchronous to ``pclk``,
+so only two registers of the slave take it: ``request_q``, which holds the
+request low while the core is in reset, and ``pslverr_q``, which gives the
+error. The answer and the error are held in separate flags, ``pready`` is
+their OR, and ``prdata`` reads 0 while ``pslverr`` is 1. ``busy_q`` holds until
+a response is registered, and ``request_q`` is cleared at every edge at which
+the slave neither starts nor waits. Whichever value each of the two registers
+takes at the edge of the fall, a waiting access ends with an error at that
+edge or the next, within three ``pclk`` cycles.
 
 4 Partition
 ===========
