@@ -369,7 +369,8 @@ An access whose access phase begins while ``core_rst_n`` is low, or within two
 ``pclk`` cycles after it rises, completes in its first access cycle with
 ``pslverr`` = 1 and ``prdata`` = 0. One that begins later completes normally,
 but in silicon one that begins in the third ``pclk`` cycle after the rise may
-still be refused. An access set up in the first ``pclk`` cycle after
+still be refused, and one whose access phase begins just as ``core_rst_n`` falls
+may complete in its second access cycle. An access set up in the first ``pclk`` cycle after
 ``presetn`` rises is taken one cycle late, so these rules apply as if its
 access phase began one ``pclk`` cycle later, and its error completes in its
 second access cycle. An access already waiting when ``core_rst_n`` falls
