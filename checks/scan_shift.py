@@ -18,6 +18,81 @@ import netlist
 
 PERIOD_NS = 10
 MARGIN = 64
+LOCKUP = re.compile(r"^D[HL]Lx")
+
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+def scan_ends(graph, net, partitions, seen, inverted=0, latches=0):
+    """Scan inputs and scan output ports that a net reaches through buffers,
+    inverters and lockup latches, each with the inversions and latches on
+    the way"""
+    if net in seen:
+        return []
+    seen.add(net)
+    found = []
+    for name, pin in graph.loads[net]:
+        if name == "PORT":
+            if pin.startswith("scan_out"):
+                found.append(((name, pin), inverted, latches))
+            continue
+        cell = graph.cells[name][0]
+        if cell.startswith("SDF") and pin == "SI":
+            found.append(((name, pin), inverted, latches))
+        elif partitions and cell in partitions and pin in partitions[cell]:
+            found.append(((name, pin), inverted, latches))
+        elif pin == "A" and (netlist.INVERTER.match(cell) or netlist.BUFFER.match(cell)):
+            step = 1 if netlist.INVERTER.match(cell) else 0
+            found.extend(scan_ends(graph, graph.net_of(name, "Y"), partitions, seen, inverted + step, latches))
+        elif pin == "D" and LOCKUP.match(cell):
+            found.extend(scan_ends(graph, graph.net_of(name, "Q"), partitions, seen, inverted, latches + 1))
+    return found
+
+
+def trace_chain(graph, start_net, partitions=None):
+    """Flops, inversions, end and lockup latches of the chain from a net.
+
+    partitions maps an instance's master to a dict of its own chains,
+    scan_in[j] -> (flops, inversions, 'scan_out[j]', latches)
+    """
+    flops = inversions = lockups = 0
+    net = graph.find(start_net)
+    seen = set()
+    while True:
+        ends = scan_ends(graph, net, partitions, set())
+        if len(ends) != 1:
+            return flops, inversions, f"{len(ends)} scan loads after {flops} flops", lockups
+        (name, pin), inverted, latches = ends[0]
+        inversions += inverted
+        lockups += latches
+        if name == "PORT":
+            return flops, inversions, pin, lockups
+        if name in seen:
+            return flops, inversions, "a loop", lockups
+        seen.add(name)
+        cell = graph.cells[name][0]
+        if cell.startswith("SDF"):
+            flops += 1
+            inversions += 1
+            net = graph.net_of(name, "QN")
+        else:
+            inner = partitions[cell][pin]
+            flops += inner[0]
+            inversions += inner[1]
+            lockups += inner[3]
+            net = graph.net_of(name, inner[2])
+
+
+def chains(module, partitions=None, blocks=()):
+    graph = netlist.Graph(module, blocks)
+    found = {}
+    for bit in module.port_bits("input"):
+        match = re.match(r"scan_in\[(\d+)\]$", bit)
+        if match:
+            found[int(match.group(1))] = trace_chain(graph, bit, partitions)
+    return found
 
 
 def structure(paths, top):
@@ -34,10 +109,14 @@ def structure(paths, top):
     for name in sorted(used & (set(modules) - {top})):
         module = modules[name]
         blocks[name] = {port for port in module.ports if module.direction[port] == "output"}
-        inner[name] = {f"scan_in[{k}]": value for k, value in netlist.chains(module, blocks=blocks).items()
+        inner[name] = {f"scan_in[{k}]": value for k, value in chains(module, blocks=blocks).items()
                        if value[2] == f"scan_out[{k}]"}
-    return modules[top], netlist.chains(modules[top], inner or None, blocks)
+    return modules[top], chains(modules[top], inner or None, blocks)
 
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
 
 def write_bench(path, module, chains, cycles, pattern_file, result_file):
     regs, connections = bench.declarations(module)
@@ -86,6 +165,10 @@ endmodule
     open(path, "w").write(text)
 
 
+# ----------------------------------------------------------------------------
+# Shift
+# ----------------------------------------------------------------------------
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -102,12 +185,12 @@ def main():
     module, chains = structure(args.netlists, args.top)
     broken = {k: v for k, v in chains.items() if v[2] != f"scan_out[{k}]"}
     if len(chains) != args.chains or broken:
-        for k, (flops, inversions, end) in sorted(chains.items()):
+        for k, (flops, inversions, end, lockups) in sorted(chains.items()):
             print(f"chain_{k}_traced {flops} flops, ends at {end}")
         bench.fail(f"{len(chains)} chains of {args.chains} traced, {len(broken)} broken")
 
     # Pattern: random bits, different in each chain
-    longest = max(flops for flops, inversions, end in chains.values())
+    longest = max(flops for flops, inversions, end, lockups in chains.values())
     cycles = 2 * longest + MARGIN
     generator = random.Random(9)
     width = max(chains) + 1
@@ -135,9 +218,11 @@ def main():
 
     failures = 0
     total_flops = 0
+    total_lockups = 0
     for k in sorted(chains):
-        flops, inversions, end = chains[k]
+        flops, inversions, end, lockups = chains[k]
         total_flops += flops
+        total_lockups += lockups
         parity = inversions % 2
         seen = [outputs[t][k] for t in range(cycles)]
         known = next((t for t, bit in enumerate(seen) if bit in "01"), None)
@@ -147,10 +232,12 @@ def main():
         failures += not ok
         print(f"chain_{k}_length {flops}")
         print(f"chain_{k}_inversions {inversions}")
+        print(f"chain_{k}_lockups {lockups}")
         print(f"chain_{k}_first_known_cycle {known}")
         print(f"chain_{k}_bits_wrong {wrong} of {checked}")
     print(f"{args.level}_chains {len(chains)}")
     print(f"{args.level}_scan_flops {total_flops}")
+    print(f"{args.level}_lockups {total_lockups}")
     print(f"{args.level}_chains_failed {failures}")
     print(f"{args.level}_scan_seconds {time.time() - started:.0f}")
     if failures:

@@ -20,34 +20,6 @@ if {$timing_mode ni {flow func shift}} {
 }
 
 # ----------------------------------------------------------------------------
-# Revision
-# ----------------------------------------------------------------------------
-
-# SIGNOFF_REVISION names the stepping, A0 when unset. B0 doubles the hold
-# uncertainty and holds every signal net to 110 ps, and C0 keeps the B0
-# constraints.
-set timing_revision A0
-if {[info exists ::SIGNOFF_REVISION]} {
-    set timing_revision $::SIGNOFF_REVISION
-} elseif {[info exists ::env(SIGNOFF_REVISION)]} {
-    set timing_revision $::env(SIGNOFF_REVISION)
-}
-switch -- $timing_revision {
-    A0 {
-        set hold_uncertainty 5
-        set max_transition   160
-    }
-    B0 -
-    C0 {
-        set hold_uncertainty 10
-        set max_transition   110
-    }
-    default {
-        error "helvite_iwq.sdc: no constraints for revision $timing_revision"
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -62,7 +34,9 @@ if {$timing_mode eq "shift"} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk     -period $apb_period  [get_ports pclk]
 
-set_clock_uncertainty -setup 35 [all_clocks]
+# In ps. The slew and hold ECO reads hold_uncertainty by name.
+set hold_uncertainty 10
+set_clock_uncertainty -setup 35                [all_clocks]
 set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -87,7 +61,7 @@ if {$timing_mode eq "func"} {
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_max_transition $max_transition [current_design]
+set_max_transition 110 [current_design]
 
 # On-chip variation. The register files' 10% belongs to the partition's
 # constraints, from which its Liberty views are written.
@@ -157,8 +131,9 @@ set_output_delay {*}$core_outside -min 0                 $fabric_outputs
 # core_clk: scan
 # ----------------------------------------------------------------------------
 
-# Timed on core_clk alone. A chain must not pass into pclk registers,
-# because the crossing exceptions below would hide its hold.
+# Timed on core_clk. A chain that passes through pclk registers does so
+# between two lockup latches, whose hops the crossing exceptions below
+# leave timed for hold in shift.
 set_input_delay  {*}$core_outside -max $scan_delay    [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0              [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_delay    [get_ports scan_out*]
@@ -237,8 +212,17 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core
 # Acknowledge and read data, bounded alike
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk] $crossing_bound
 
-# No hold relation exists between unrelated clocks
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# No hold relation exists between unrelated clocks. In shift the tester
+# drives both in phase, and a scan chain changes clock only through a
+# lockup latch, which launches on the falling edge. Shift therefore cuts
+# only the paths launched on a rising edge, from which every register of
+# the block launches, so that the lockup hops stay timed for hold.
+if {$timing_mode eq "shift"} {
+    set unrelated_from -rise_from
+} else {
+    set unrelated_from -from
+}
+set_false_path -hold $unrelated_from [get_clocks pclk] -to [get_clocks core_clk]
 
 # Nor the other way
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold $unrelated_from [get_clocks core_clk] -to [get_clocks pclk]

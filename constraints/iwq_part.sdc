@@ -20,34 +20,6 @@ if {$timing_mode ni {flow func shift}} {
 }
 
 # ----------------------------------------------------------------------------
-# Revision
-# ----------------------------------------------------------------------------
-
-# SIGNOFF_REVISION names the stepping, A0 when unset. B0 doubles the hold
-# uncertainty and holds every signal net to 110 ps, and C0 keeps the B0
-# constraints.
-set timing_revision A0
-if {[info exists ::SIGNOFF_REVISION]} {
-    set timing_revision $::SIGNOFF_REVISION
-} elseif {[info exists ::env(SIGNOFF_REVISION)]} {
-    set timing_revision $::env(SIGNOFF_REVISION)
-}
-switch -- $timing_revision {
-    A0 {
-        set hold_uncertainty 5
-        set max_transition   160
-    }
-    B0 -
-    C0 {
-        set hold_uncertainty 10
-        set max_transition   110
-    }
-    default {
-        error "iwq_part.sdc: no constraints for revision $timing_revision"
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
@@ -59,7 +31,9 @@ if {$timing_mode eq "shift"} {
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-set_clock_uncertainty -setup 35 [all_clocks]
+# In ps. The slew and hold ECO reads hold_uncertainty by name.
+set hold_uncertainty 10
+set_clock_uncertainty -setup 35                [all_clocks]
 set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -86,7 +60,7 @@ if {[info exists ::env(VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
-set_max_transition $max_transition [current_design]
+set_max_transition 110 [current_design]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -130,7 +130,13 @@ reason = "read word, loaded with the acknowledge and held until the next request
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain ones and are stitched by placement; the RTL ties the top's scan_out low"
+reason = "scan flops replace the plain ones and are stitched by placement, with a lockup latch at each change of clock; the RTL ties the top's scan_out low"
+
+# One chain passes the APB slave's pclk flops between two lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where a chain changes between core_clk and pclk: each is clocked from the launching flop's clock, open while it is low, and holds the shifted bit for half a shift period so that the other clock's flop cannot take the new one"
 
 # ----------------------------------------------------------------------------
 # Power

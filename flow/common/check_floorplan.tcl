@@ -146,12 +146,13 @@ proc is_buffer {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# Scan inputs and ports reached from a net through buffers and inverters
-proc scan_loads {net} {
+# Scan inputs and ports reached from a net through buffers, inverters and
+# latches, each as {load latches}
+proc scan_loads {net {latches {}}} {
     set found {}
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-            lappend found $bterm
+            lappend found [list $bterm $latches]
         }
     }
     foreach iterm [$net getITerms] {
@@ -159,17 +160,46 @@ proc scan_loads {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend found $iterm
-        } elseif {[is_buffer $inst]} {
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            lappend found [list $iterm $latches]
+        } elseif {[is_buffer $inst] || ([regexp {^D[HL]L} [[$inst getMaster] getName]] && $pin eq "D")} {
+            set through [expr {[is_buffer $inst] ? $latches : [concat $latches [list $inst]]}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[scan_loads [$output getNet]]
+                    lappend found {*}[scan_loads [$output getNet] $through]
                 }
             }
         }
     }
     return $found
+}
+
+# Clock port and inversions behind a clock pin, through buffers, inverters
+# and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
 }
 
 set scan_inputs {}
@@ -179,20 +209,47 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set chained [dict create]
-set lengths {}
-set broken  {}
+# A hop between clocks must pass exactly one lockup latch, open while the
+# launching clock is low and clocked from it. The scan ports are timed on
+# core_clk.
+set chained   [dict create]
+set lengths   {}
+set broken    {}
+set clocks    [dict create]
+set hops      0
+set lockups   0
+set crossings {}
 foreach item [lsort -dictionary -index 0 $scan_inputs] {
     set bterm [lindex $item 1]
     set net [$bterm getNet]
     set length 0
+    set launch [list core_clk 0]
+    set source [$bterm getName]
     while 1 {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
             lappend broken "[$bterm getName] after $length flops"
             break
         }
-        set load [lindex $loads 0]
+        lassign [lindex $loads 0] load latches
+        if {[string match *dbBTerm $load]} {
+            set capture [list core_clk 0]
+            set target [$load getName]
+        } else {
+            set capture [clock_root [$load getInst]]
+            set target [[$load getInst] getName]
+            dict incr clocks [lindex $capture 0]
+        }
+        incr hops
+        if {$launch ne $capture} {
+            set lockup [expr {[llength $latches] == 1 && [regexp {^DLL} [[[lindex $latches 0] getMaster] getName]] \
+                                  && [clock_root [lindex $latches 0]] eq $launch}]
+            if {$lockup} {
+                incr lockups
+            } else {
+                lappend crossings "$source ([lindex $launch 0]) to $target ([lindex $capture 0])"
+            }
+        }
         if {[string match *dbBTerm $load]} {
             regexp {\[([0-9]+)\]} [$bterm getName] -> first
             regexp {\[([0-9]+)\]} [$load getName] -> last
@@ -205,36 +262,19 @@ foreach item [lsort -dictionary -index 0 $scan_inputs] {
         dict set chained [$flop getName] 1
         incr length
         set net [[$flop findITerm QN] getNet]
+        set launch $capture
+        set source $target
     }
     lappend lengths $length
 }
 check [expr {[llength $lengths] == 4 && [llength $broken] == 0}] "4 chains from scan_in\[k\] to scan_out\[k\] [lrange $broken 0 3]"
 check [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chains balanced: $lengths"
+check [expr {$hops > 0 && [llength $crossings] == 0}] \
+    "every chain hop within one clock or through a lockup latch ($hops hops, $lockups lockups, [llength $crossings] not; flops by clock: $clocks) [lrange $crossings 0 3]"
 
 # Every flop is a scan flop on a chain, but for reset synchronizers (with
 # an asynchronous clear), first stages whose data come from a flop of
 # another clock root, and the spare groups' unclocked flops
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    return ""
-}
-
 set outside {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -360,11 +360,19 @@ def main():
         report.check(direct > 0 and not astray,
                      f"{direct} of them reach their pin through buffers alone, each in the edge strip within 2 um of its port ({len(astray)} not{', such as ' + astray[0] if astray else ''})")
 
-    # Top's own scan chains, through any repair buffers
+    # Top's own scan chains, through any repair buffers and lockup latches.
+    # A hop between clocks must pass a lockup latch that opens on the
+    # launching clock's low phase, the only hop that the SDC times for hold.
     for chain in range(32, 36):
-        length, ending = trace_chain(design, pins_of, chain)
-        report.check(ending == f"scan_out[{chain}]" and length > 0,
-                     f"chain {chain}: scan_in[{chain}] through {length} flops to {ending}")
+        stages, ending = trace_chain(design, pins_of, chain)
+        flops = [name for name, latches in stages if name != "PIN"]
+        report.check(ending == f"scan_out[{chain}]" and flops,
+                     f"chain {chain}: scan_in[{chain}] through {len(flops)} flops to {ending}")
+        clocks = Counter(clock_root(design, pins_of, name)[0] for name in flops)
+        crossings, wrong = chain_crossings(design, pins_of, stages)
+        report.check(not wrong,
+                     f"chain {chain}: every hop between clocks through a lockup latch ({crossings} hops, "
+                     f"{len(wrong)} not; flops by clock {dict(clocks)}{'; ' + '; '.join(wrong[:3]) if wrong else ''})")
 
     # Routing layers
     config = open(args.config).read()
@@ -380,8 +388,9 @@ def main():
     return report.failures
 
 
-def scan_loads(design, pins_of, net, seen):
-    """Scan inputs and scan_out ports that a net reaches through buffers and inverters"""
+def scan_loads(design, pins_of, net, seen, latches=()):
+    """Scan inputs and scan_out ports that a net reaches through buffers,
+    inverters and latches, each with the latches on the way"""
     found = []
     if net is None or net in seen:
         return found
@@ -389,13 +398,15 @@ def scan_loads(design, pins_of, net, seen):
     for inst, pin in design["nets"][net]:
         if inst == "PIN":
             if pin.startswith("scan_out"):
-                found.append((inst, pin))
+                found.append((inst, pin, latches))
             continue
         master = design["components"].get(inst, ("",))[0]
         if pin == "SI" and master.startswith("SDF"):
-            found.append((inst, pin))
+            found.append((inst, pin, latches))
         elif re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
-            found.extend(scan_loads(design, pins_of, pins_of[inst].get("Y"), seen))
+            found.extend(scan_loads(design, pins_of, pins_of[inst].get("Y"), seen, latches))
+        elif re.match(r"D[HL]L", master) and pin == "D":
+            found.extend(scan_loads(design, pins_of, pins_of[inst].get("Q"), seen, latches + (inst,)))
     return found
 
 
@@ -422,21 +433,74 @@ def port_buffer(design, pins_of, port, target):
 
 
 def trace_chain(design, pins_of, chain):
+    """The chain's stages, each a flop or a scan port ("PIN") with the
+    latches before it, and where the chain ends"""
     net = pins_of["PIN"].get(f"scan_in[{chain}]")
-    length = 0
+    stages = [("PIN", ())]
     visited = set()
     while True:
         loads = scan_loads(design, pins_of, net, set())
         if len(loads) != 1:
-            return length, f"{len(loads)} scan loads"
-        inst, pin = loads[0]
+            return stages, f"{len(loads)} scan loads"
+        inst, pin, latches = loads[0]
         if inst == "PIN":
-            return length, pin
+            stages.append(("PIN", latches))
+            return stages, pin
         if inst in visited:
-            return length, "a loop"
+            return stages, "a loop"
         visited.add(inst)
-        length += 1
+        stages.append((inst, latches))
         net = pins_of[inst].get("QN")
+
+
+def clock_root(design, pins_of, inst):
+    """The port and inversions behind a clock pin, through buffers, inverters
+    and clock gates; the scan ports ("PIN") count as core_clk, which times them"""
+    if inst == "PIN":
+        return "core_clk", 0
+    net = pins_of[inst].get("CLK")
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return None, inversions
+        connections = design["nets"][net]
+        ports = [pin for name, pin in connections if name == "PIN"]
+        if ports:
+            return ports[0], inversions
+        drivers = [(name, pin) for name, pin in connections if pin in ("Y", "GCLK")]
+        if len(drivers) != 1:
+            return None, inversions
+        name, pin = drivers[0]
+        master = design["components"].get(name, ("",))[0]
+        if master.startswith("ICG"):
+            net = pins_of[name].get("CLK")
+        elif re.match(r"(CK)?(BUF|INV|HB)", master):
+            inversions += bool(re.match(r"(CK)?INV", master))
+            net = pins_of[name].get("A")
+        else:
+            return None, inversions
+    return None, inversions
+
+
+def chain_crossings(design, pins_of, stages):
+    """Hops between clocks, and those without a lockup latch (a DLL on the
+    launching flop's clock, in the same phase)"""
+    crossings, wrong = 0, []
+    for (source, _), (target, latches) in zip(stages, stages[1:]):
+        launch = clock_root(design, pins_of, source)
+        capture = clock_root(design, pins_of, target)
+        if launch[0] is None or capture[0] is None:
+            wrong.append(f"no clock traced for {source if launch[0] is None else target}")
+            continue
+        if launch == capture:
+            continue
+        crossings += 1
+        lockups = [name for name in latches if design["components"][name][0].startswith("DLL")
+                   and clock_root(design, pins_of, name) == launch]
+        if len(latches) != 1 or not lockups:
+            wrong.append(f"{source} ({launch[0]}) to {target} ({capture[0]}) "
+                         f"{'through ' + ', '.join(latches) if latches else 'without a lockup latch'}")
+    return crossings, wrong
 
 
 def partition_pin(port):

@@ -132,9 +132,6 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# Outputs drive the top's nets, which the B0 revision holds to 110 ps
-set_max_transition 110 [all_outputs]
-
 # ----------------------------------------------------------------------------
 # Scan order by clock arrival
 # ----------------------------------------------------------------------------

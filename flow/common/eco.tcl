@@ -17,11 +17,10 @@ set block [ord::get_db_block]
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
-# The SDC takes the revision from SIGNOFF_REVISION and, after the tree, its
-# port budgets from the registers' mean clock arrival. It is read after the
-# parasitics: read before them, the mean came from unloaded clock nets and
-# timed the partition's inputs 8.7 ps earlier at the fast corner than
-# sign-off does.
+# After the tree, the SDC takes its port budgets from the registers' mean
+# clock arrival. It is read after the parasitics: read before them, the
+# mean came from unloaded clock nets and timed the partition's inputs
+# 8.7 ps earlier at the fast corner than sign-off does.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -165,6 +164,10 @@ if {[env_var_exists_and_non_empty ECO_FLAT_HOLD]} {
         if {$slack < $::env(ECO_HOLD_MARGIN)} {
             puts [format "  %-56s flat %7.2f ps, here %7.2f ps" $name $slack $here]
         }
+    }
+    # A pin's uncertainty replaces its clock's, so the SDC's goes in too
+    if {![info exists ::hold_uncertainty]} {
+        error "eco.tcl: the SDC sets no hold_uncertainty"
     }
     dict for {clock_pin extra} $extras {
         set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] [get_pins $clock_pin]

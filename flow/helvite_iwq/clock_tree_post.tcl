@@ -12,10 +12,6 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# B0's transition limit, which review R12 has A0 meet already on the
-# broadcast and spine nets; every net of the top is a spine net
-set_max_transition 110 [current_design]
-
 # ----------------------------------------------------------------------------
 # Ports that placement left without a buffer
 # ----------------------------------------------------------------------------

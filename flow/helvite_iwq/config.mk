@@ -101,8 +101,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HELVITE_TOP_DIR)../common/dont_use.t
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# In ps. B0 adds 5 ps of hold uncertainty; the margin carries it on every
-# path, shift paths among them, at both corners.
+# In ps, past the SDC's 10 ps, on every path, shift paths among them, at
+# both corners. Flat timing across the partitions sees some fabric inputs
+# of the stops later than the top's own session does.
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100

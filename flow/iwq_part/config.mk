@@ -71,10 +71,15 @@ export TNS_END_PERCENT                  = 100
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# In ps, the library's unit. The hold margin covers B0's extra 5 ps and the
-# 4 to 6 ps that flat timing across the top loses inside a partition.
-export HOLD_SLACK_MARGIN  = 15
+# In ps, the library's unit, past the SDC's 10 ps. The hold margin covers
+# the 4 to 6 ps that flat timing across the top loses inside a partition.
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# In percent. Slew repair at placement, after the tree and after global
+# routing aims at 101.2 ps, 8% under the SDC's 110 ps, because the router's
+# wires read up to 7 ps more in the flow's extraction than in sign-off's.
+export SLEW_MARGIN        = 8
 
 export PRE_CTS_TCL  = $(dir $(DESIGN_CONFIG))../common/clock_tree_pre.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../common/clock_tree_post.tcl
