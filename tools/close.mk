@@ -1,24 +1,23 @@
 # ============================================================================
-# close.mk    A0 closing ECO of the routed top, in laypnr
+# close.mk    Closing ECO of the routed top, in laypnr
 # ============================================================================
 
 # Flat timing across the partitions times some fabric inputs of the top's
-# east stops later than the top's own session does, and missed hold there
-# at the fast corner on the routed A0 top (checks run 05: -10.2 ps func,
-# -7.4 ps shift). The routed database is copied to routed/, the B0 ECO's
-# script runs on it with the A0 constraints and works hold to the flat
-# slack of those ends, and its result in close/final becomes the top's
-# A0 hand-off. The partition is not touched.
+# east stops later than the top's own session does, and can miss hold there
+# at the fast corner. The routed database is copied to routed/, the ECO
+# script runs on it and works hold to the flat slack of those ends, and its
+# result in close/final becomes the top's hand-off. The partition is not
+# touched.
 #
-# The stages are those of the B0 ECO (eco_level and eco_flat in b0.mk), on
-# the A0 partition's hand-off views.
+# The stages are eco_level and eco_flat of b0.mk, on the partition's
+# hand-off views.
 
 CLOSE_START := $(TOP_BUILD)/routed
 CLOSE_TOP   := $(TOP_CLOSE)
 
 CLOSE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(B0_PROJECT)/flow/helvite_iwq/eco.mk WORK_HOME=$(CLOSE_TOP) FLOW_HOME=$(FLOW_HOME) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) SIGNOFF_REVISION=A0 \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
     SDC_FILE=$(B0_PROJECT)/constraints/helvite_iwq.sdc CONSTRAINTS_SDC=$(B0_PROJECT)/constraints/helvite_iwq.sdc \
     VERILOG_FILES=$(CLOSE_START)/final/helvite_iwq.v PARTITION_VIEWS=$(PART_VIEWS)
 
