@@ -60,7 +60,15 @@ if {[info exists ::env(VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
-set_max_transition 110 [current_design]
+
+# Placement repairs to 160 ps and the tree's hook sources this file again
+# at 110 ps. Repairing to 110 ps from placement on took the routed
+# partition from 52.4% to 53.4% utilization, over its target.
+if {$timing_mode eq "flow" && ![info exists ::clock_tree_built]} {
+    set_max_transition 160 [current_design]
+} else {
+    set_max_transition 110 [current_design]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
