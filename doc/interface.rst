@@ -200,16 +200,20 @@ snoop is chosen.
 At its decision edge (section 6), each port compares the snoop with its queue:
 
 - Every entry that owns its line and whose partial tag (``hdr[11:0]``)
-  equals the snoop's ``addr[11:0]`` gives up ownership and is requested again.
-  ``srsp_hit[p]`` is 1 when any entry gave up ownership.
+  equals the snoop's ``addr[11:0]`` gives up ownership and is requested again,
+  except the oldest line not yet in the launch window, which gives up
+  ownership only when its full address equals the snoop's. ``srsp_hit[p]`` is
+  1 when any entry gave up ownership.
 - An entry waiting for a grant owns nothing and is not changed by a snoop. Its
   grant gives it ownership when it arrives. A grant and a matching snoop that
   reach an entry at the same edge leave it without ownership, and count as a
   hit.
-- Lines in the launch window are not taken by a partial-tag match. A line in
-  the window whose full address equals the snoop's sets ``srsp_ahead[p]``.
+- Lines in the launch window are not taken by a snoop. A line in the window
+  whose full address equals the snoop's sets ``srsp_ahead[p]``.
 
-A partial-tag match on a different line (a false match) only costs a replay.
+A partial-tag match on a different line (a false match) costs that line at
+most one replay and never takes the oldest line outside the window, so a port
+keeps delivering whatever snoops of other lines the fabric sends.
 
 The fabric may snoop a line that no port holds, and may snoop a line again
 before an earlier snoop of it has completed. Each snoop is answered on its own.
@@ -244,10 +248,12 @@ follow these rules, and the testbench holds the block to them.
 - After a grant of X, the home sends no snoop of X until the grant credit that
   answers that grant (section 5.1) has arrived.
 - The home leaves a granted line with its port long enough to commit. A snoop
-  of X on the pins 4 or more cycles after a grant of X finds the granted line
-  already in the launch window if it is at the head of its queue and the window
-  has room and holds no other line of X. A line behind others, or facing a full
-  window, needs the home to wait for its commit or for the home's own time-out.
+  of X on the pins 2 or more cycles after a grant of X finds the granted line
+  already in the launch window if it is the oldest line of its port outside
+  the window, and the window has room and holds no other line of X. Where the
+  port's own traffic delays the line's entry by one cycle (section 6), this
+  takes 3 cycles. A line behind others, or facing a full window, needs the
+  home to wait for its commit or for the home's own time-out.
 - For a snoop of X on pins in cycle S with its response in cycle R (R = S + 8
   without contention), the port's decision is at edge R - 4. A commit of X
   delivered before cycle R - 4 was ordered before the snoop.
@@ -285,19 +291,25 @@ Merge register                      7
 Response on ``fab{s}_srsp_*``       8      The snoop latency is 8 cycles
 Grant on ``fab{s}_gnt_*``           0
 Grant applied to the entry          4      Same edge as a snoop presented in the same cycle
-Owned head line enters the window   7      With ``cmt_avail`` at the partition's pins, when
-                                           the window has room and holds no line of its
-                                           address. A snoop on the pins in cycles 0 to 3
-                                           takes it, and a later one finds it in the window
-Commit on ``fab{s}_cmt_*``          13     With a commit credit and the other port of the
+Owned head line enters the window   5      With ``cmt_avail`` at the partition's pins in
+                                           that cycle, when the window has room and holds no
+                                           line of its address. A snoop of its line on the
+                                           pins in cycle 0 or 1 takes it, and a later one
+                                           finds it in the window
+Commit on ``fab{s}_cmt_*``          11     With a commit credit and the other port of the
                                            pair idle
 ==================================  =====  ===================================================
 
+The head line enters the window one cycle later, and a snoop of it in cycle 2
+also takes it, when at edge 4 the port reads a record for a replay or writes
+the first line behind the head line into its queue (from a transfer on
+``rp{p}_*`` in cycle 2).
+
 A grant and a snoop of the same line that reach an entry at the same edge are
 taken in that order: the entry becomes owned and loses ownership at once, so
-``srsp_hit`` is 1 and the line is requested again. A snoop that reaches the
-head entry at the edge at which the entry would enter the launch window wins:
-the entry loses ownership and does not enter the window.
+``srsp_hit`` is 1 and the line is requested again. A snoop of the head line's
+address that reaches its entry at the edge at which the entry would enter the
+launch window wins: the entry loses ownership and does not enter the window.
 
 Inside the partition a snoop takes four cycles from its input pins to its
 response pins.

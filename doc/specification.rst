@@ -26,9 +26,8 @@ commits one owned line a cycle. A fabric stop takes one line a cycle, so when
 both ports of a pair are busy each commits half a line a cycle.
 
 The block is built in ASAP7 for 850 MHz at the SS corner (0.63 V, 100 C), as one
-hardened partition ``iwq_part`` placed eight times around a flat top. Revision
-A0 tapes out as closed, and revision B0 is the same design after a hold and slew
-ECO (section 10).
+hardened partition ``iwq_part`` placed eight times around a flat top. The
+current layout is revision D0 (section 10).
 
 The levels are listed in the table below, with the cell counts of their first
 synthesis (run synthesis_01). The plan's estimates were 16,000 cells for the
@@ -78,8 +77,8 @@ and 66 inputs (grant 10, snoop 53, three credits).
 3.1 Clocks and modes
 --------------------
 
-The clocks are listed in the table below. Setup uncertainty is 35 ps on both
-clocks. Hold uncertainty is 5 ps for A0 and 10 ps for B0.
+The clocks are listed in the table below. Setup uncertainty is 35 ps and hold
+uncertainty 10 ps on both clocks.
 
 ============  ====================  ============  ===========================
 Clock         ``func`` period       ``shift``     Source
@@ -182,15 +181,16 @@ first. SRAMs, clock gates and synchronizers sit behind the wrappers
 Unit                   Function
 =====================  =========================================================================
 ``iwq_snoop_match``    Entry array in flops (partial tag, state, generation bit). The one-cycle
-                       snoop decision: partial compare over all entries, race against the head,
-                       next state. Full-address compare with the launch window
+                       snoop decision: partial compare over all entries, full-address compare
+                       with the record register and the launch window, next state
 ``iwq_ingress``        Input registers at the root-port pins, tail allocation, ``rp_ready``, and
                        the writes of the data and record macros
 ``iwq_own_tracker``    New-request FIFO, request output registers and credit counter, grant
                        input registers
 ``iwq_replay``         Oldest-lost-entry search, record read for the replay, replay request
-``iwq_commit``         Record reads from the head, launch window, ``cmt_avail`` and ``cmt_go``,
-                       line read and commit output registers
+``iwq_commit``         Record reads in queue order, record register, window entry, launch
+                       window, ``cmt_avail`` and ``cmt_go``, line read and commit output
+                       registers
 =====================  =========================================================================
 
 4.2 Entry states
@@ -204,27 +204,33 @@ State       Meaning
 ==========  ====================================================================
 FREE        Not allocated
 PEND        Request queued or sent, grant owed, ownership held on grant
-OWNED       Ownership held, may enter the launch window when at the head
+OWNED       Ownership held, may enter the launch window from the record register
 LOST        Ownership given up, no grant owed, waiting for a replay
-WINDOW      In the launch window, taken by no partial-tag match
+IN_WINDOW   In the launch window, taken by no snoop
 ==========  ====================================================================
 
-The transitions are listed in the table below. Where two apply at one edge they
-are taken in the order of the table, so a grant and a snoop at one edge leave an
-entry LOST. A snoop leaves a PEND entry unchanged, because the entry owns
-nothing yet and the home snoops its line only after the grant has been applied
-(Helvite-IWQ interface, section 5.5).
+The commit engine's record register holds the oldest line not yet in the
+launch window (section 4.7). A snoop takes the entry of that line only when
+the snoop's full address equals the line's, and takes every other owned entry
+on a partial-tag match.
 
-==========================================  ==========  ==========  ================================
+The transitions are listed in the table below. Where two apply at one edge they
+are taken in the order of the table, so a grant and a matching snoop at one
+edge leave an entry LOST. A snoop leaves a PEND entry unchanged, because the
+entry owns nothing yet and the home snoops its line only after the grant has
+been applied (Helvite-IWQ interface, section 5.5).
+
+==========================================  ==========  ==========  ==========================================
 Event at the edge                           From        To          Note
-==========================================  ==========  ==========  ================================
+==========================================  ==========  ==========  ==========================================
 Allocation at the tail                      FREE        PEND        Generation toggles
 Grant with matching generation              PEND        OWNED
-Snoop partial-tag match                     OWNED       LOST        ``srsp_hit``
+Snoop partial-tag match                     OWNED       LOST        ``srsp_hit``. The entry in the record
+                                                                    register needs a full-address match
 Replay chosen                               LOST        PEND        Generation toggles
-Record checked at the head, not taken       OWNED       WINDOW      ``cmt_avail``
-Data read for the launch                    WINDOW      FREE        Head advances
-==========================================  ==========  ==========  ================================
+Record register's entry enters the window   OWNED       IN_WINDOW   ``cmt_avail``
+Data read for the launch                    IN_WINDOW   FREE        Head advances
+==========================================  ==========  ==========  ==========================================
 
 4.3 Ingress
 -----------
@@ -255,12 +261,14 @@ The snoop input registers capture ``snp_valid`` and ``snp_addr``. In the next
 cycle the address fans out to all entries. Each entry compares its partial tag
 with ``snp_addr[11:0]``, and a match on an OWNED entry, or on a PEND entry
 whose grant is applied at this edge, sets its bit of the take vector, which
-forms the entries' next states at the decision edge. The same
-cycle compares the full address with the launch window for ``srsp_ahead``, and
-gives the commit engine the take bit of the entry whose record it is checking,
-so that the snoop wins the race against the head. The decision register holds
-hit and ahead. The response register and the output registers follow, four
-cycles from pin to pin.
+forms the entries' next states at the decision edge. The same cycle compares
+the full address with the record register and with the launch window. The
+entry in the record register keeps its take bit only on a full-address match,
+and that match also keeps its line out of the window at this edge, so the
+snoop wins the race against the window entry. A full-address match in the
+window sets ``srsp_ahead``. The decision register holds hit and ahead. The
+response register and the output registers follow, four cycles from pin to
+pin.
 
 4.6 Replay
 ----------
@@ -269,30 +277,41 @@ A search finds the LOST entry nearest the head. It is registered, then the entry
 becomes PEND with its generation toggled, and its record is read on the record
 macros' read port, which the replay takes ahead of the commit engine. Two cycles
 later the address is in the replay request register, which the request output
-takes first. One replay is in progress at a time.
+takes first. One replay is in progress at a time. A replay read that overwrites
+a record read still waiting at the macros' output (section 4.7) makes that line
+be read again.
 
 4.7 Commit
 ----------
 
-The commit engine keeps a read pointer, which runs ahead of the head. While the
-entry at the read pointer is OWNED, the launch window has room for every read in
-flight, and the replay does not hold the record port, the engine reads the
-entry's record and advances the pointer. The record arrives two cycles later. If
-the entry is still OWNED, no snoop takes it at this edge and the window holds no
-line of the same address, the entry becomes WINDOW, its header and byte enables
-enter the window, and a ``cmt_avail`` pulse is sent. Otherwise the read in flight
-behind it is dropped and the pointer returns to this entry.
+The commit engine reads the record of every queued line once, in queue order
+and whatever the entry's state, at a read pointer that runs ahead of the head.
+A read waits at the record macros' output, the stage, until the record register
+takes it, at the next edge at the earliest. The macros' read data holds until
+the next read (section 4.9), so the wait may last any number of cycles. The
+engine reads the next line while a written line waits to be read (counter
+``unread_q``), the replay does not take the record port (section 4.6), and the
+stage is empty or its line is due to move into the record register at this
+edge.
 
-Up to revision B0 the record port is read in every cycle in which the port
-holds a line (``record_rd_en`` follows ``queue_active``), so most reads are
-never used (design review, R18). From revision C0 the record port is read only
-when the engine reads an entry or the replay reads a lost line, with the read
-enable ``queue_active & (issue | replay_read)``. The record output is used only
-under ``record_valid_q``, two cycles after its read, and by the replay one
-cycle after its read, so no port, no cycle and no register outside the unread
-words changes, and the interface (Helvite-IWQ interface) is the same for every
-revision. Where no check fails, each record macro is then read exactly once for
-each committed line (section 11.3).
+The record register holds the oldest line not yet in the launch window, so
+that line's record is registered before its grant can reach it. The line
+enters the window at the first edge at which its entry is OWNED, a window place
+is free or is freed at this edge, the window holds no line of its address, the
+line behind it is in the stage or no line waits to be read, and no snoop of its
+full address is decided. Its header and byte enables enter the window, a
+``cmt_avail`` pulse is sent, and the line behind moves into the record register.
+Otherwise the record waits, through a replay and a new grant if a snoop takes
+the line.
+
+The record macros are read only for a record read or a replay, with the read
+enable ``queue_active & (issue | replay_read)``. A read made while another
+waits in the stage overwrites it, and the waiting line is read again. A replay
+read can do so at any edge. A record read does so only at an edge at which a
+snoop of the record register's full address keeps that line out of the window,
+and its own line is then read again too. Each record macro is therefore read
+once for each line and once for each replay, and more only after such an
+overwrite (section 11.3).
 
 Each ``cmt_go`` launches the oldest line of the window not yet launched. The
 eight data macros are read at the entry's index, and the line, with its header
@@ -304,9 +323,9 @@ cycle after it leaves the partition.
 4.8 Rules from the protocol models
 ----------------------------------
 
-The protocol models (Helvite-IWQ protocol models, section 7) and the second
-review of the plan (Helvite-IWQ design review, R14 to R17) settled the rules
-below, which the RTL follows.
+The RTL follows the rules below. The protocol models (Helvite-IWQ protocol
+models, section 7) and the second review of the plan (Helvite-IWQ design
+review, R14 to R17) settled most of them.
 
 - A snoop decided at the edge at which a line reaches the stop's output
   register still sees the line in the window and answers ahead.
@@ -323,16 +342,26 @@ below, which the RTL follows.
 - A commit does not end ownership. A second queued write of the line from the
   same port commits on its own grant unless a snoop has taken the line since.
 - The commit engine and the replay search decide from the entry states of the
-  cycle before the edge. A read whose entry is taken fails at its check.
-- Window room counts every line in the window, launched or not, and every
-  record read in flight.
+  cycle before the edge.
+- Only a snoop of its full address takes the oldest line outside the window,
+  so false matches cannot stop a port. A false match on any other owned line
+  costs that line one replay, and the line is kept from false matches once it
+  becomes the oldest.
+- A line enters the window only into a free place. A launched line keeps its
+  place until it reaches the stop's output register, and the place may be
+  taken at that edge.
 - The uniqueness check leaves out the line that leaves the window at this
   edge, so a second line of the same address may enter at that edge.
 - The home returns commit credits whatever snoops it holds, or the block and
   the fabric deadlock.
 
 Progress of one port under steady contention for one line depends on the
-home, which must let a granted line stay granted long enough to commit.
+home, which must let a granted line stay granted long enough to commit. A snoop
+on the top's pins 2 or more cycles after the grant finds the oldest line
+outside the window, with room in the window, already there. The first line
+written behind it, or a replay read, at the edge before its entry delays the
+entry by one cycle, and 3 cycles then suffice (Helvite-IWQ interface, sections
+5.5 and 6).
 
 4.9 Memories
 ------------
@@ -340,7 +369,9 @@ home, which must let a granted line stay granted long enough to commit.
 The ten ``fakeregfile_128x64`` macros are 1R1W, 128 words of 64 bits, 8.36 x
 33.6 um, with their pins on one long edge on M4 and no layout view. Read and
 write clocks are both on ``core_clk``. The read data is valid 218 ps after the
-read clock edge and is captured in a register in the next cycle. Setup and hold
+read clock edge and holds until the next read. The commit engine relies on
+this, because a record read may wait at the macros' output for many cycles
+before the record register takes it (section 4.7). Setup and hold
 at the macro pins are 50 ps. The write mask is tied to all ones. Data macro k
 holds bits 64k + 63 to 64k of the line. Record macro 0 holds the header and
 record macro 1 the byte enables.
@@ -626,7 +657,10 @@ Edge  Register                              Place                           Long
 8     Stop output register                  Within 30 um of the stop pins   About 320 um
 ====  ====================================  ==============================  =========================
 
-The snoop arbiter reserves the stop's response credit before the broadcast, so
+The decision cycle holds the partial compare over every entry and, beside it,
+the 46-bit compare of the snoop address with the record register, whose result
+keeps or clears that entry's take bit before the entries' next states. The
+snoop arbiter reserves the stop's response credit before the broadcast, so
 nothing stalls a snoop after its decision. There is no spare cycle. Any extra
 pipeline stage on this path must be taken from inside the top's stages, and the
 partition's four cycles stay as they are.
@@ -645,109 +679,80 @@ ports (Helvite-IWQ interface, section 3).
 flow's constraints leave them free, so that shift paths through gated registers
 get hold repair, and only the sign-off modes set them by case analysis.
 
+A top chain changes clock only through a lockup latch on the launching flop's
+clock. The 52 ``pclk`` flops of the APB slave form one block in one chain,
+between two ``DLLx1`` lockup latches, the first on ``core_clk`` and the second
+on ``pclk``, and each of the top's chains holds 1,565 flops. In ``shift`` the
+hold false paths between the clocks cut only paths launched on a rising edge,
+so both hops through the latches are timed for hold. The partitions' chains
+are all on ``core_clk``.
+
 Clock gates are ICG cells behind ``iwq_clock_gate``, with their test enable on
 ``scan_en``. They gate each entry's registers, the ingress and staging
 registers, and idle arbiters. A gate opens while its local reset is asserted
 (section 3.2).
 
-10 ECO revisions
-================
+10 Revisions
+============
 
-10.1 B0
--------
+10.1 Revisions
+--------------
 
-The foundry's correlation for the B0 stepping raises the hold margin and cuts
-the slew limit. A0 tapes out without the change, and both revisions are
-delivered. The B0 ECO is a script on each routed A0 database, partition and
-top. The RTL is unchanged, and the equivalence checker proves the B0 netlist
-equal to the A0 netlist. The B0 sign-off configurations ``iwq_part_b0`` and
-``helvite_iwq_b0`` include the same locked limits and add the B0 hold
-uncertainty (10 ps), the 110 ps transition limit and a ``[frozen]`` table.
+The revisions of the layout are listed in the table below. A0, B0 and C0 were
+delivered in releases 1.0 and 1.1, and D0 is the current layout.
 
-What the ECO must leave unchanged is listed in the table below.
+========  =================  ==========================================================
+Revision  Built from         Change
+========  =================  ==========================================================
+A0        RTL                First layout of both levels, the top with its closing ECO
+B0        A0's databases     Hold and slew ECO for the B0 stepping
+C0        B0's databases     Functional ECO that gates the record reads, spare cells
+D0        RTL                New layout of both levels from the current RTL
+========  =================  ==========================================================
 
-===============  ==============================================================
-Frozen           Checked by
-===============  ==============================================================
-Clock tree       ``[frozen]`` entry ``clock_tree``
-Pins             ``[frozen]`` entries ``pins`` and ``pin_order``
-Outline          ``[frozen]`` entry ``outline``
-Macros           The project's macro placement check, against the A0 places,
-                 orientations and status
-===============  ==============================================================
+D0 carries the changes of B0 and C0 in its sources. The constraints state the
+limits of the B0 stepping, which the foundry's correlation set: 10 ps of hold
+uncertainty and a 110 ps maximum transition. The RTL contains C0's gating of
+the record reads (section 4.7), and the flow places C0's spare groups (section
+10.4). The partition's slew repair aims at 101.2 ps, 8% under the limit,
+because the router's wires read up to 7 ps more in the flow's extraction than
+in sign-off's. The B0 and C0 ECOs stand only as their scripts, configurations
+and patches, which ran at commit ``9c33de4`` and are not part of the build.
 
-Macros are held by the project's own check because the sign-off check's
-``placement`` entry would also forbid the cells that the ECO moves.
+10.2 Closing ECO
+----------------
 
-The ECO repairs slew to 101.2 ps, 8% under the limit, because the nets that
-it routes anew are extracted only after routing, where the flow's extraction
-reads up to 7 ps more than sign-off's. It repairs hold to a slack of 3 ps.
-At the top it repairs hold to the slack of flat timing across the
-partitions, which counts the port budgets from the mean arrival over every
-register of the block. That reads the top's fabric inputs 10 to 20 ps later
-than the top's own timing does.
-
-10.2 A0 closing ECO
--------------------
-
-The routed A0 top takes the same script once, with the A0 constraints,
-before its hand-off (the A0 closing ECO). Flat timing of the routed top
-missed hold at the fast corner by up to 10.2 ps on the east stops' fabric
-inputs, which the top's own timing gives 11 to 22 ps, and the closing ECO
-repairs those ends to their flat slack with delay buffers, the clock tree
-held and every other cell locked (record helvite_iwq_close_01: 26 buffers
-added and 7 cells resized). The A0 hand-off, the A0 sign-off and the B0 ECO
-all start from its database, and the equivalence checker proves its netlist
-equal to the routed one. The partition takes no closing ECO.
+The routed top takes one closing ECO before its hand-off. Flat timing across
+the partitions counts the port budgets from the mean clock arrival over every
+register of the block, and so times some fabric inputs of the east stops later
+than the top's own timing does, which can miss hold at the fast corner. The
+ECO reads sign-off's parasitics of the routed top and the hold ends that a flat
+timing run of it lists. It repairs slew to 101.2 ps and hold to 3 ps of slack,
+at the flat slack of those ends, with delay buffers. The clock tree is held,
+and every cell that the ECO does not change stays where it is. The changed
+nets are routed again, and the equivalence checker proves the closed netlist
+equal to the routed one. The top's hand-off, its sign-off and the own checks
+start from the closed database. The partition takes no closing ECO.
 
 10.3 Change budget
 ------------------
 
-At most 3% of instances may be added, resized or moved, and the ECO reports
-each count. The margins that A0 must carry are derived as follows. Each
-partition has about 800 timed macro inputs (10 macros, each with 64 data, 14
-address and two enable inputs). The budget is 3% of about 26,000 instances,
-about 780 (estimate), and the top's is about 510 (estimate). If B0's extra 5 ps
-of hold were repaired with one buffer a macro input, the partition's whole
-budget would be spent before any other fix. A0 therefore repairs hold at the
-macro pins and on shift paths to the B0 uncertainty of 10 ps, and keeps the
-broadcast and spine nets under 110 ps, which are the nets that already set setup
-in the top.
+The closing ECO may add, resize or move at most 3% of the top's instances, and
+it reports each count. The flow repairs the top's hold to 8 ps past the SDC's
+10 ps on every path, shift paths among them, at both corners, so that only the
+ends that flat timing alone sees are left to the ECO.
 
-10.4 C0
--------
+10.4 Spare cells
+----------------
 
-C0 is a functional ECO on each level's routed B0 database. It gates the record
-macros' reads (section 4.7) and places spare cells, so that a later change can
-be made in metal alone. A0 and B0 stay as released. The RTL and testbench are
-locked, so the change is a patch in ``eco/`` with its reason, which make applies
-to a copy of the RTL, and a second patch adds the one testbench check of
-section 11.3 to a copy of the testbench. The constraints are B0's (revision C0
-in each SDC: 10 ps hold uncertainty, 110 ps transition).
-
-The partition's ECO synthesizes the patched RTL and simulates its new read
-enable's cone beside every net of the B0 netlist on shared random values of
-the registers and inputs. Where a cone net equals a B0 net the B0 net is used,
-and only the cells between the macro pins and those nets are copied into the
-database. For this change that is one AOI21 cell on two existing nets of the
-read pointer's ownership select and the activity register's output. The
-equivalence checker, not the simulation, is the proof: it proves each level's
-C0 netlist equal to the patched RTL. The spare cells are added next, then the
-new cells are legalized with every other cell locked, and the B0 ECO's repairs
-run with the clock tree held (slew and capacitance to 101.2 ps, then hold).
-Global and detailed routing run incrementally, then fill, the final database
-and the views. The top then takes the C0 partition's views, whose pins are
-unchanged, adds its spare cells and repairs hold to its flat slack.
-
-The new read enable runs from the read pointer through the 128-way ownership
-select to the read-enable pins of both record macros, which stand at the two
-ends of the macro row. Its net is buffered by the slew repair, and its path
-must keep at least 50 ps of setup slack at SS.
-
-Each spare group contains the cells below, with every input on the group's
-own ``TIELOx1`` cell, outputs open and ``dont_touch`` set. The flop takes no
-clock and joins no scan chain, because the clock tree and the chains are
-frozen.
+Spare cells let a later change be made in metal alone. The flow places them
+after global placement, when each region's registers stand where they will be
+legalized. Each group contains the cells below, with every input on the
+group's own ``TIELOx1`` cell and every output open. The gates, the buffer, the
+tie cell and its net have ``dont_touch`` set. The flop is left free of it,
+because a ``dont_touch`` flop stops the tree builder. The flop's clock is on the
+tie net, so it takes no clock, and it joins no scan chain, because the chains
+are stitched before the groups are placed.
 
 ==================  ======  ==================================
 Cell                Count   Use
@@ -761,32 +766,29 @@ Cell                Count   Use
 ``TIELOx1``         1       Tie cell of the group's inputs
 ==================  ======  ==================================
 
-The groups are placed by query over the standard-cell area, as listed in the
-table below. A group stands at the median place of the registers that match
-its region, with the region split along x into one run a group. A stop
-keeps some of its registers at the spine's centre, so its groups stand
-among the half of its registers that spans the least width. Beside a
-record macro the groups stand on the macro's outer side, spread over its
-height.
+The groups are placed by region, as listed in the table below. A group stands
+at the median place of the registers that match its region, with the region
+split along x into one run a group. A stop keeps some of its registers at the
+spine's centre, so its groups stand among the half of its registers that spans
+the least width. Beside a record macro the groups stand on the macro's outer
+side, spread over its height.
 
 ============  ======  =====================================================
 Level         Groups  Regions
 ============  ======  =====================================================
 iwq_part      16      Four in the ingress band (``u_ingress``), two beside
                       each record macro, four in the entry array
-                      (``u_snoop_match``), four among the commit staging
-                      and output registers (``u_commit``)
+                      (``u_snoop_match``), four among the commit engine's
+                      stage, record and output registers (``u_commit``)
 helvite_iwq   32      Four beside each stop, three beside each pair
                       arbiter, one each beside the snoop arbiter and the
                       snoop merge, two in the APB block
 ============  ======  =====================================================
 
-Every spare cell's name starts with ``spare_``. Sign-off counts any new
-instance with a clock pin as an added clock sink, so each C0 ``[frozen]``
-table excepts ``spare_*``, with that reason. The equivalence proof leaves the
-spare cells out of the proved copy of the netlist, since they drive nothing.
-The ECO's own counts give the spare cells apart from the fix. Sign-off
-counts them among the added cells, and the 3% budget holds either way.
+Every spare cell's name starts with ``spare_``. The equivalence proof leaves
+the spare cells out of the proved copy of the netlist, since they drive
+nothing, and an own check holds each level to its number of complete groups,
+with their inputs tied and their outputs open.
 
 11 Verification
 ===============
@@ -814,7 +816,7 @@ Helvite-IWQ interface, section 5.5. The partition is tested where it stands, by
 the top's testbench, at the partition's level as instance ``dut.u_part_0``.
 
 The testbench's runs are listed in the table below. Together they simulate
-for about 13 seconds (sign-off's bench check on commit ``d069dbf``).
+for about 8 seconds (sign-off's bench check on commit ``250ea0c``).
 
 ==================  ==========================================================================
 Run                 Content
@@ -840,17 +842,27 @@ Run                 Content
                     line from one port, and random values in all 64 header bits
 ``entries``         Every entry of every port: a hit when owned, none when pending, a grant
                     and a snoop at one edge, and stray grants
+``false_match``     One port alone writes six lines of one partial tag, the home grants each
+                    request L = 1 to 12 cycles after it, and snoops of other addresses of that
+                    tag come every 4, 7 or 8 cycles. Fails unless the lines are delivered
+                    within 8 + 12 (L + 19) cycles and each replay follows a snoop of the tag
+                    sent after the line's last grant
 ==================  ==========================================================================
 
 Every run also counts the register files' reads in their behavioural model
 and holds them to the traffic. A port that holds no line reads neither its
 data nor its record macros. At the end of a run each port has read its data
 macros exactly eight times a line delivered since the last core reset, and
-its record macros at least twice a line and replay (section 4.7). The
-record count is a lower bound, because the RTL reads a record whenever the
-port holds a line, not only for an owned entry at the read pointer (1.5
-times the minimum on ``workload``, 39 times on ``review_cases``). That is
-a power finding against section 4.7, open in the design review (R18).
+its record macros at least twice a line and replay. The record count is a
+lower bound there, because a read that another read overwrites is made
+again (section 4.7), which the testbench cannot see from the ports.
+
+Two unit testbenches stand beside it. The first runs the partition alone
+(``DEPTH`` 96) under the false matches of ``false_match``, with each grant 2
+cycles after its request and snoops every 4, 7 or 8 cycles, and fails unless
+each set of six lines is delivered within 200 cycles. The second forces each
+split capture of a core reset's fall in the APB slave and fails unless every
+access ends as Helvite-IWQ interface, section 8.1 requires.
 
 11.3 Figures and goals
 ----------------------
@@ -869,44 +881,37 @@ Figure                             Measure                                      
 ``pair_port_lines_per_cycle``      Lines a cycle of the slowest port in that same phase        >= 0.49
 ``snoop_latency_cycles``           Longest uncontended snoop latency, top port to top port     <= 8
 ``record_reads_per_line``          Reads of one record macro per committed line, worst port    <= 1.0
-                                   and macro, over phases 1 and 2 (C0 testbench only)          at C0
+                                   and macro, over phases 1 and 2
 =================================  ==========================================================  ========
 
 Each is printed as a line ``FIGURE name value``, and sign-off reads it with the
 prefix ``bench_``.
 
-The C0 copy of the testbench counts record reads exactly over the measured
-windows of phases 1 and 2, in which the workload's snoops hit no queued
-line, so no record check can fail and no line is read twice. The run first
-confirms that its port had no snoop hit and no replay in the window, and
-fails otherwise. Phase 1's count starts 64 cycles into the window, because
-a port whose first line goes out early is still filling its launch window
-at the window's first edge. Elsewhere a failed check reads again, which the
-testbench cannot see from the ports, so the released lower bound (two
-record reads for each line and replay) and the idle-port check stay in
-every run. The protocol models are unchanged by C0: they model the entry
-states, ownership, window and replay, not the macro read ports, so they
-cover C0's read rule only in that the reads they assume are the issued
-record reads and replays that C0 keeps.
+The workload run counts record reads exactly over the measured windows of
+phases 1 and 2, in which the workload's snoops hit no queued line, so no line
+is replayed and no read is overwritten. For each port the run first confirms
+that the port had no snoop hit and no replay in the window, and then fails
+unless each record macro made exactly one read for each line committed in the
+window. Phase 1's count starts 64 cycles into the window, because a port whose
+first line goes out early is still filling its launch window at the window's
+first edge. The protocol models leave out the macro read ports.
 
 11.4 Sign-off
 -------------
 
-Sign-off runs four configurations, ``iwq_part`` and ``helvite_iwq`` for A0 and
-``iwq_part_b0`` and ``helvite_iwq_b0`` for B0 (section 10), each on its level's
-locked limits. The partition is run whole before the top, whose run checks that
-the partition passed on the same GDS and RTL.
+Sign-off runs two configurations, ``iwq_part`` and ``helvite_iwq``, each on
+its level's locked limits. The partition is run whole before the top, whose run
+checks that the partition passed on the same GDS and RTL.
 
 The project's scripts cover the rest: a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
-reset, flat timing across the hierarchy, and the targets that sign-off does not
-measure (SLVT at most 28% of cells, hold buffers under 8% of cell area after B0,
-partition utilization, channel width, the ECO's 3%, and the placed-timing target
+reset, flat timing across the hierarchy, the spare groups, and the targets that
+sign-off does not measure (SLVT at most 28% of cells, hold buffers under 8% of
+cell area, partition utilization, channel width and the placed-timing target
 of section 8.2). ``make signoff`` rebuilds every level from a clean checkout to
-GDS, the ECOs included, and runs sign-off and these scripts. A miss stands
-in the pending list with its figure until such a run passes. The run of
-release 1.0 (record release_01) passed all four configurations and every
-own check that it ran, and the pending list is empty.
+GDS, the top's closing ECO included, and runs sign-off, these scripts and the
+closing ECO's own checks. A miss stands in the pending list with its figure
+until such a run passes.
 
 11.5 RTL freeze
 ---------------
@@ -918,7 +923,7 @@ and branches at both levels) from the freeze on.
 
 The outlines that give 52% partition utilization from the measured areas are
 listed in the table below. The measured area is that of routing run
-iwq_part_route_04, the partition after the one RTL change made since the
+iwq_part_route_04, the partition after the first RTL change made since the
 freeze, whose layout the rebuild of record rebuild_01 repeats: standard
 cells 3,846.8 um2, taps 76.5 um2 and macros 2,809.0 um2, 6,732.3 um2 in all,
 51.3% of a 162.0 x 81.0 um core (own utilization check, run checks_04). The
@@ -956,10 +961,11 @@ utilization check holds the routed partition to 52% within 0.5 points.
 11.6 Continuous integration
 ---------------------------
 
-Each landing runs the following, in about 20 minutes:
+Each landing runs the following:
 
 - Sign-off's lock, design and testbench checks, with mutants from the first
   landing whose testbench passes and coverage from RTL freeze.
+- The unit testbenches of section 11.2.
 - The flow through global placement of the partition, which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro or
   an unconnected supply. The equivalence checker then proves that netlist equal
