@@ -21,13 +21,17 @@ transaction level, and ``tests/`` runs it with pytest (section 9).
 
 All three follow the snoop rules of the interface (sections 5.3 and 5.5). A
 snoop takes only a line that an entry owns and has not yet placed in the
-launch window. An entry that waits for its grant is not changed by a snoop,
-and the grant gives it ownership when it arrives. A grant and a snoop that
-reach an entry at the same edge are applied in that order, so the entry loses
-the line and answers hit. The home sends no snoop of line X while a grant of
-X is in flight, which it knows from the grant credit that answers the grant.
-A commit does not end ownership. A port that has committed X owns it until a
-snoop of X completes.
+launch window. The oldest line of a port outside its window, whose record the
+commit engine holds in its record register, is taken only by a snoop of its
+full address. Every other owned line is taken by a partial-tag (``hdr[11:0]``)
+match, so a false match on it costs one replay. An entry that waits for its
+grant is not changed by a snoop, and the grant gives it ownership when it
+arrives. A grant and a snoop that reach an entry at the same edge are applied
+in that order, so the entry counts as owned at that edge. It loses the line
+and answers hit when the snoop matches it under the rule above. The home sends
+no snoop of line X while a grant of X is in flight, which it knows from the
+grant credit that answers the grant. A commit does not end ownership. A port
+that has committed X owns it until a snoop of X completes.
 
 Both Murphi models are checked by rumur 2025.02.02. The verifier is generated
 with ``--threads 2 --deadlock-detection stuck`` and compiled with
@@ -83,7 +87,8 @@ to.
 
 Each model also holds cover properties, which rumur reports as an error when no
 state reaches them. They show that the cases of the second review occur in the
-state space, and their counts are given in section 4.
+state space, and that a false match leaves the oldest line outside the window
+owned. Their counts are given in section 4.
 
 2 Message model
 ===============
@@ -93,11 +98,13 @@ state space, and their counts are given in section 4.
 
 The message model holds two ports of one pair, one stop and a home for two
 lines that share one partial tag, so that every snoop is also a false match on
-the other line. Each port accepts two writes to either line, holds two
-entries and has a launch window of two lines. The stop holds one commit
-credit. One port can therefore hold two writes of a line that the other port
-requests, which is the smallest size at which two ports' requests for one line
-meet a second write of the same port. The following messages are modelled:
+the other line. The false match takes an owned line of the other address
+unless it is the port's oldest line outside the window. Each port accepts two
+writes to either line, holds two entries and has a launch window of two lines.
+The stop holds one commit credit. One port can therefore hold two writes of a
+line that the other port requests, which is the smallest size at which two
+ports' requests for one line meet a second write of the same port. The
+following messages are modelled:
 
 - Requests, each carrying an entry index, a generation bit and the line.
 - Grants, applied in any order. A snoop of X is not sent while a grant of X
@@ -134,7 +141,9 @@ One rule firing is one rising edge of ``core_clk``. The inputs at the
 partition's pins in the cycle before the edge are chosen freely by the rule's
 parameters: a root-port transfer, a grant for any entry that is owed one, a
 snoop of either address, and ``cmt_go`` while the pair arbiter holds a launch
-credit. The two addresses share one partial tag. The model holds:
+credit. The two addresses share one partial tag, and a snoop takes the oldest
+entry outside the window only when it names that entry's address. The model
+holds:
 
 - The entry array with state, address, generation bit and write number, and
   the head, tail and count of held lines.
@@ -179,8 +188,19 @@ real arbiter. The other port of the pair is represented only by the home
 taking lines away. Core reset, ``cfg_port_en`` and the status counters are not
 modelled.
 
+The model keeps the commit engine's former record path. It reads a record only
+for an owned entry with a window place reserved, checks it on arrival and
+reads it again when the check fails. The RTL now reads the record of every
+queued line once, in any state, holds the oldest line outside the window in a
+record register until it enters, and reserves no window place. A line can
+therefore enter the window one edge after the edge that applies its grant in
+the RTL, and three edges after it at the earliest in the model. The model does
+not cover the RTL's earlier window entry, and the snoop rule above is applied
+to the oldest entry outside the window whether or not the model has read its
+record.
+
 The home's rule matters little inside one partition. With the same-cycle
-restriction removed the model still passes (70,214 states), because a grant
+restriction removed the model still passes (59,600 states), because a grant
 and a snoop on the pins in one cycle reach the entry at one edge and the grant
 is applied first. A grant that a snoop overtakes is covered by the message
 model (section 5).
@@ -188,24 +208,24 @@ model (section 5).
 4 Results
 =========
 
-The runs listed in the table below were made on 2026-12-20 with
-``make model``, ``make -C model large`` and ``make -C model old-rule``, each
-with ``BUILD`` set to ``build/model_h``. Times are the verifier's own run,
+The runs listed in the table below were made on 2026-12-22 with
+``make -C model``, ``make -C model large`` and ``make -C model old-rule``, each
+with ``BUILD`` set to a folder of its own. Times are the verifier's own run,
 measured with ``/usr/bin/time``, without rumur and the compiler.
 
 =======================  ====================  ==========  ==========  ==========
 Model                    Size                  States      Time        Verdict
 =======================  ====================  ==========  ==========  ==========
-``iwq_messages``         2 entries, 2 writes   214,869     7.7 s       No error
-``iwq_pipeline``         2 entries, 4 writes   67,084      10.0 s      No error
-``iwq_messages`` large   2 entries, 3 writes   2,825,951   120.4 s     No error
-``iwq_pipeline`` large   3 entries, 4 writes   607,020     111.7 s     No error
-``iwq_messages`` old     2 entries, 2 writes   700,910     28.4 s      No error
+``iwq_messages``         2 entries, 2 writes   148,601     4.1 s       No error
+``iwq_pipeline``         2 entries, 4 writes   56,894      6.0 s       No error
+``iwq_messages`` large   2 entries, 3 writes   2,270,847   71.9 s      No error
+``iwq_pipeline`` large   3 entries, 4 writes   538,758     81.3 s      No error
+``iwq_messages`` old     2 entries, 2 writes   700,910     21.4 s      No error
 =======================  ====================  ==========  ==========  ==========
 
-The sizes are per port in the message model. The whole ``make model``, with
-rumur and the compiler, took 37 s, ``make -C model mutants`` took 90 s and
-``make -C model large`` took 248 s. Every run stays within five minutes.
+The sizes are per port in the message model. The whole ``make -C model``, with
+rumur and the compiler, took 22 s, ``make -C model mutants`` took 73 s and
+``make -C model large`` took 163 s. Every run stays within five minutes.
 
 The counts of the cover properties in the default runs are listed in the
 table below.
@@ -213,13 +233,15 @@ table below.
 ================  ===============================================  ==========
 Model             Cover                                            Hits
 ================  ===============================================  ==========
-``iwq_messages``  Two writes of one line held by one port          43,375
-``iwq_messages``  Grant of a line the port already owns            32,070
-``iwq_messages``  Replay of a line its port has committed          5,824
-``iwq_messages``  Commit completes a snoop                         4,804
-``iwq_pipeline``  Grant and snoop at one edge                      13,984
-``iwq_pipeline``  Replay of an address already delivered           46,832
-``iwq_pipeline``  Commit completes a snoop                         32,512
+``iwq_messages``  Two writes of one line held by one port          32,695
+``iwq_messages``  Grant of a line the port already owns            20,894
+``iwq_messages``  Replay of a line its port has committed          4,256
+``iwq_messages``  Commit completes a snoop                         3,792
+``iwq_messages``  False match leaves the oldest line owned         2,672
+``iwq_pipeline``  Grant and snoop at one edge                      4,640
+``iwq_pipeline``  Replay of an address already delivered           34,816
+``iwq_pipeline``  Commit completes a snoop                         27,672
+``iwq_pipeline``  False match leaves the oldest line owned         32,216
 ================  ===============================================  ==========
 
 5 Mutants
@@ -237,11 +259,13 @@ Model                 Switch                  Error reported
 ``iwq_messages``      ``COMMIT_KEEPS_OWNER``  Stale write from a port that does not own the line
 ``iwq_messages``      ``WINDOW_UNIQUE``       Stale write after the snoop decision without ahead
 ``iwq_messages``      ``CREDITS_FREE``        Liveness "every accepted write is committed"
+``iwq_messages``      ``OLDEST_FULL_MATCH``   Cover "false match leaves the oldest line owned" not hit
 ``iwq_pipeline``      ``PEND_KEPT``           Invariant "grant owed only to a waiting entry"
 ``iwq_pipeline``      ``COMMIT_KEEPS_OWNER``  Stale write of a line the port does not own
 ``iwq_pipeline``      ``WINDOW_UNIQUE``       Stale write of a line the port does not own
 ``iwq_pipeline``      ``SNOOP_WINS``          Stale write of a line the port does not own
 ``iwq_pipeline``      ``SEES_LEAVING``        Stale write of a line the port does not own
+``iwq_pipeline``      ``OLDEST_FULL_MATCH``   Cover "false match leaves the oldest line owned" not hit
 ====================  ======================  ===================================================
 
 With ``PEND_KEPT`` false a snoop turns a PEND entry into LOST, so the entry
@@ -258,6 +282,13 @@ waits for a commit that needs one. With ``SNOOP_WINS`` false the head entry
 enters the window at the edge at which a snoop takes it, and the snoop is
 answered without ``ahead``. ``SEES_LEAVING`` is the counterexample of
 section 6.
+
+With ``OLDEST_FULL_MATCH`` false a false match takes the oldest line outside
+the window like any other owned line, which was the rule before the repair of
+the partition. Both models then find no error other than the cover, with
+214,869 and 67,084 states. The models find the former rule safe. Its fault is
+that steady false matches can stall a port (section 8.3), which rumur's
+``liveness`` cannot show (section 1).
 
 6 Counterexample
 ================
@@ -314,15 +345,18 @@ the specification.
 3. A snoop takes only owned lines. A pending entry keeps waiting for its
    grant, and the grant gives it ownership. The former rule, which marked the
    pending entry STALE and discarded its grant, lets two ports writing one
-   line livelock (section 8).
+   line livelock (section 8.1).
 4. An entry whose new request is still in the FIFO is not changed by a snoop.
    Its request is sent unchanged and its grant gives it ownership.
-5. The commit engine's decision to read a record uses the entry states of the
-   cycle before the edge. A read of an entry that a snoop takes at the same
-   edge fails at its check two cycles later, and the pointer returns.
-6. Window room counts the lines in the window, including a launched line not
-   yet delivered, and every record read in flight, including the one checked
-   at this edge.
+5. In the pipeline model the commit engine's decision to read a record uses
+   the entry states of the cycle before the edge. A read of an entry that a
+   snoop takes at the same edge fails at its check two cycles later, and the
+   pointer returns. The RTL's record register has replaced this path
+   (section 3.2).
+6. In the pipeline model window room counts the lines in the window,
+   including a launched line not yet delivered, and every record read in
+   flight, including the one checked at this edge. The RTL reserves no place
+   and enters a line only into a free one, which may be freed at that edge.
 7. The uniqueness check may leave out the line delivered at the same edge,
    as the RTL does (``UNIQUE_PAST_LEAVING`` true). A snoop decided at that
    edge still sees the leaving line by decision 1, and one decided later sees
@@ -337,18 +371,23 @@ the specification.
     each send a request and need a grant, and the home may grant a line the
     port already owns. The ``COMMIT_KEEPS_OWNER`` mutant shows the stale write
     of the second write otherwise.
+12. The oldest line of a port outside its window is taken only by a snoop of
+    its full address, also at the edge that applies its grant. Every other
+    owned line is taken by a partial-tag match (``OLDEST_FULL_MATCH``). A
+    line therefore loses ownership to false matches only while an older line
+    waits, and a false match never delays the port's oldest line.
 
-8 Two ports writing one line
-============================
+8 Progress under contention
+===========================
 
-8.1 Livelock under the former rule
-----------------------------------
+8.1 Two ports writing one line
+------------------------------
 
-Under the former rule a snoop marked every matching pending entry STALE, and
-the grant of a STALE entry was discarded. Snoops carry no requester and reach
-every partition, so the snoop that the home sends for port 1's request also
-marks port 1's own pending entry. With two ports writing line X the following
-repeats without end:
+Under the former STALE rule a snoop marked every matching pending entry STALE,
+and the grant of a STALE entry was discarded. Snoops carry no requester and
+reach every partition, so the snoop that the home sends for port 1's request
+also marks port 1's own pending entry. With two ports writing line X the
+following repeats without end:
 
 1. Port 0 owns X in an entry outside its launch window. Port 1 requests X, and
    the home snoops X.
@@ -386,10 +425,59 @@ Under the former rule port 0 commits its eight other lines and neither port
 commits a line of X, while both keep replaying. The same case passes with no
 hold at all (the home snoops as soon as the grant credit is back).
 
-The message model under the former rule (``make -C model old-rule``) reports
+The message model under the STALE rule (``make -C model old-rule``) reports
 no error, with 700,910 states. Its ``liveness`` property holds, because from
 every state some order of messages lets a port commit. The livelock is
 therefore shown only by the Python case.
+
+8.3 Steady false matches
+------------------------
+
+Before the repair of the partition a partial-tag match took every owned line
+outside the window, the oldest included. A port whose lines share a partial
+tag with lines that the home snoops for other ports could then lose its oldest
+line whenever its grant met a snoop decision, while the lines behind it, owned
+but unable to enter the window first, were taken by every snoop. With snoops
+at a fixed period and a fixed replay loop the same meeting recurs, and the
+port stalls. Under the current rule the oldest line is kept, and in the Python
+model it enters the window at the edge that applies its grant.
+
+The test ``test_false_matches_never_take_the_oldest_line`` runs one port with
+six lines of partial tag 0xA40 (0x1_0A40 + k x 0x10_0000). The home also
+snoops three other addresses of that tag in turn (0x7_0A40 + k x 0x100_0000)
+every 4, 7 or 8 cycles, and delays each grant by 0 to 8 cycles beyond the
+fabric's latency (5, 1, 6, 2, 7, 3, 8, 4, 0 in turn), so that grants arrive
+out of order and owned lines wait behind a pending one. A check on the port
+records every snoop that takes the oldest line outside the window without
+naming its address. The test requires every line delivered in order within
+200 cycles, no such take, and at least one replay. The test
+``test_false_matches_on_the_oldest_line_stall_the_port`` runs the same port
+with grants at the fabric's latency (8 cycles after the request) under both
+rules. The outcomes are listed in the table below.
+
+============  ==========  =========  ===============  ===========  =======  ==================
+Grant delay   Snoop       Rule       Lines delivered  Cycles run   Replays  False takes of the
+              period                                                        oldest line
+============  ==========  =========  ===============  ===========  =======  ==================
+0 to 8        4           Current    6 of 6           78           13       0
+0 to 8        7           Current    6 of 6           44           5        0
+0 to 8        8           Current    6 of 6           55           6        0
+0 to 8        4           Former     6 of 6           134          22       6
+0 to 8        7           Former     6 of 6           68           7        2
+0 to 8        8           Former     6 of 6           82           14       2
+0             4           Current    6 of 6           18           0        0
+0             8           Current    6 of 6           18           0        0
+0             4           Former     0 of 6           200 (bound)  112      24
+0             8           Former     4 of 6           200 (bound)  36       24
+============  ==========  =========  ===============  ===========  =======  ==================
+
+The case ``tests/cases/oldest_line_full_address.json`` checks the rule step
+by step on three lines of one partial tag. A false match takes the two owned
+lines behind the pending oldest line, and leaves the oldest line owned at the
+edge of its grant and afterwards. A snoop of the oldest line's own address
+takes it when owned and at the edge of its grant. Once the oldest line has
+entered the window, the next line becomes the oldest and a false match leaves
+it owned while the line behind it is taken.
 
 9 Reference model
 =================
@@ -404,7 +492,8 @@ tracks ownership, the snoops in progress and the grant credits of each stop.
 The first ``GNT_CREDITS`` (4) credit pulses of a stop answer no grant, and the
 (``GNT_CREDITS`` + n)-th answers its n-th grant. ``Home`` reports a stale
 write, a grant without a grant credit, and a snoop of a line while a grant of
-it is unanswered.
+it is unanswered. ``Port`` applies the snoop rule of section 1, with the
+oldest entry outside the window as the entry held in the record register.
 
 ``Fabric`` steps its ports and home once a cycle. Its home serves the
 requests of each line in arrival order. It grants a line that nobody owns, or
@@ -435,8 +524,9 @@ for ownership.
 Case                                      Check
 ========================================  ===========================================================
 ``r3_two_false_matches.json``             Two false matches leave a pending entry PEND with one grant
-                                          owed, and a third on the owned entry costs one replay
-``two_ports_one_line.json``               Both ports commit every line under contention (section 8)
+                                          owed, and a third on the owned entry, which is not the
+                                          oldest outside the window, costs one replay
+``two_ports_one_line.json``               Both ports commit every line under contention (section 8.1)
 ``same_line_snoop_between_commits.json``  Two writes of X from one port, snooped after the first
                                           commit and before the second enters the window. The
                                           second is LOST, replays once and commits under a new grant
@@ -447,6 +537,9 @@ Case                                      Check
 ``ahead_second_of_two_writes.json``       The first of two writes of X is delivered after the
                                           snoop is sent and before its decision, and the second is
                                           in the window at the decision. Only the second completes it
+``oldest_line_full_address.json``         False matches leave the oldest line outside the window
+                                          owned and take the owned lines behind it. A snoop of its
+                                          own address takes it (section 8.3)
 ========================================  ===========================================================
 
 9.3 Checks seen failing
@@ -455,26 +548,32 @@ Case                                      Check
 Each new check is run once on a bad input, which the test expects to fail.
 These tests are listed in the table below.
 
-=======================================================  ======================================  =================================
-Test                                                     Bad input                               Failure
-=======================================================  ======================================  =================================
-``test_old_rule_makes_no_progress``                      Ports that mark pending entries stale   No line of X by the bound
-``test_home_that_snoops_over_a_grant_is_caught``         Home that snoops without the credit     Snoop before the answering credit
-``test_commit_after_losing_the_line_is_a_stale_write``   Second write sent without its replay    Stale write
-``test_second_write_needs_ownership_kept_after_commit``  Home that ends ownership at a commit    Stale write
-``test_ahead_commit_counted_from_the_decision``          Home that counts from the response      Snoop not complete
-``test_first_write_does_not_complete_the_snoop``         Home that counts from the snoop's send  Snoop complete after the first
-``test_grant_credits_answer_grants_in_order``            Grant without a credit, extra credit    Both reported
-=======================================================  ======================================  =================================
+========================================================  ======================================  =================================
+Test                                                      Bad input                               Failure
+========================================================  ======================================  =================================
+``test_old_rule_makes_no_progress``                       Ports that mark pending entries stale   No line of X by the bound
+``test_home_that_snoops_over_a_grant_is_caught``          Home that snoops without the credit     Snoop before the answering credit
+``test_commit_after_losing_the_line_is_a_stale_write``    Second write sent without its replay    Stale write
+``test_second_write_needs_ownership_kept_after_commit``   Home that ends ownership at a commit    Stale write
+``test_ahead_commit_counted_from_the_decision``           Home that counts from the response      Snoop not complete
+``test_first_write_does_not_complete_the_snoop``          Home that counts from the snoop's send  Snoop complete after the first
+``test_grant_credits_answer_grants_in_order``             Grant without a credit, extra credit    Both reported
+``test_false_matches_on_the_oldest_line_stall_the_port``  Ports that take the oldest line by      Port stalls, oldest line taken
+                                                          partial tag
+========================================================  ======================================  =================================
 
-Six faults were also placed in a copy of ``model/iwq_ref.py``, and the tests
-were run on each. A snoop that also takes pending entries failed three
-tests, a home without the grant credit rule two, a home that ends ownership
-at a commit seventeen, a fabric that snoops over a grant in flight one, a
-decision counted from the response nine, and a fabric that grants while a
-snoop is in progress three.
+Seven faults were also placed in a copy of ``model/iwq_ref.py``, and
+``tests/test_iwq_ref.py`` was run on each. A snoop that also takes pending
+entries failed eleven tests, a home without the grant credit rule two, a home
+that ends ownership at a commit seventeen, a fabric that snoops over a grant
+in flight one, a decision counted from the response nine, a fabric that grants
+while a snoop is in progress eight, and a snoop that takes the oldest line
+outside the window by partial tag six. The last is the model before the
+repair of the partition, on which the case of section 8.3 and the three runs
+of ``test_false_matches_never_take_the_oldest_line`` fail.
 
 9.4 Results
 -----------
 
-``python3 -m pytest -q tests`` passed all 36 tests in 0.6 s on 2026-12-20.
+``python3 -m pytest -q tests`` passed all 52 tests in 0.4 s on 2026-12-22, 42
+of them in ``tests/test_iwq_ref.py``.

@@ -13,8 +13,10 @@ CFLAGS      := -O2 -mcx16
 
 MODELS := iwq_messages iwq_pipeline
 
-MESSAGES_SWITCHES := PEND_KEPT GRANT_HOLDS_SNOOP COMMIT_KEEPS_OWNER WINDOW_UNIQUE CREDITS_FREE
-PIPELINE_SWITCHES := PEND_KEPT COMMIT_KEEPS_OWNER WINDOW_UNIQUE SNOOP_WINS SEES_LEAVING
+MESSAGES_SWITCHES := PEND_KEPT GRANT_HOLDS_SNOOP COMMIT_KEEPS_OWNER WINDOW_UNIQUE CREDITS_FREE \
+                     OLDEST_FULL_MATCH
+PIPELINE_SWITCHES := PEND_KEPT COMMIT_KEEPS_OWNER WINDOW_UNIQUE SNOOP_WINS SEES_LEAVING \
+                     OLDEST_FULL_MATCH
 MUTANTS := $(MESSAGES_SWITCHES:%=iwq_messages.%) $(PIPELINE_SWITCHES:%=iwq_pipeline.%)
 
 # Larger sizes, model.CONSTANT.value
@@ -52,7 +54,7 @@ $(MUTANTS:%=mutant.%): mutant.%: | $(BUILD)
 	cd $(BUILD) && if ./mutant.$* > mutant.$*.log 2>&1; then \
 	    echo "mutant $* passed, the checker missed it"; exit 1; fi
 	grep -q "error(s) found" $(BUILD)/mutant.$*.log
-	@grep -m1 -E "failed|violated|stale write|second request|no entry expects|deadlock" \
+	@grep -m1 -E "failed|violated|stale write|second request|no entry expects|deadlock|not hit" \
 	    $(BUILD)/mutant.$*.log | sed 's/^[[:space:]]*/mutant $* caught: /'
 
 # Models at a larger size, checked as the models as written

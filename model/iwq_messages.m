@@ -20,6 +20,7 @@ const
   COMMIT_KEEPS_OWNER : true;
   WINDOW_UNIQUE      : true;
   CREDITS_FREE       : true;
+  OLDEST_FULL_MATCH  : true;
 
   -- Former rule, in which a snoop marks a pending entry STALE and its grant
   -- is discarded. Only the old-rule run sets it.
@@ -125,6 +126,13 @@ begin
   return exists i : index_t do
     ports[p].entry[i].state = WINDOW & ports[p].entry[i].line = x
   end;
+end;
+
+-- The oldest entry outside the window, whose record the commit engine holds.
+-- Window entries run from the head in queue order.
+function oldest_outside(p : port_t; i : index_t) : boolean;
+begin
+  return window_count(p) < ports[p].count & i = slot(p, window_count(p));
 end;
 
 function snoop_open(x : line_t) : boolean;
@@ -424,7 +432,8 @@ ruleset p : port_t; i : index_t do
   end;
 end;
 
--- Every port decides at one edge, the broadcast reaches them all
+-- Every port decides at one edge, the broadcast reaches them all. The oldest
+-- entry outside the window is taken only by a snoop of its own line.
 ruleset x : line_t do
   rule "ports decide snoop"
     snoops[x].phase = SENT
@@ -433,7 +442,8 @@ ruleset x : line_t do
     for p : port_t do
       snoops[x].hit[p] := false;
       for i : index_t do
-        if ports[p].entry[i].state = OWNED & ptag_match(ports[p].entry[i].line, x) then
+        if ports[p].entry[i].state = OWNED & ptag_match(ports[p].entry[i].line, x)
+           & (ports[p].entry[i].line = x | !OLDEST_FULL_MATCH | !oldest_outside(p, i)) then
           ports[p].entry[i].state := LOST;
           snoops[x].hit[p] := true;
         elsif ports[p].entry[i].state = PEND & ptag_match(ports[p].entry[i].line, x) then
@@ -447,6 +457,10 @@ ruleset x : line_t do
           end;
         end;
       end;
+      cover "false match leaves the oldest line owned"
+        exists i : index_t do
+          ports[p].entry[i].state = OWNED & ports[p].entry[i].line != x
+        end;
       snoops[x].allow[p] := window_holds(p, x);
     end;
     snoops[x].phase := DECIDED;

@@ -20,6 +20,7 @@ const
   COMMIT_KEEPS_OWNER  : true;
   WINDOW_UNIQUE       : true;
   SNOOP_WINS          : true;
+  OLDEST_FULL_MATCH   : true;
 
   -- The interface's section 9 once removed a delivered line from the window
   -- ahead of a snoop decided at the same edge. False checks that text.
@@ -146,6 +147,20 @@ end;
 function ptag_match(a : addr_t; b : addr_t) : boolean;
 begin
   return PTAG_COLLIDE | a = b;
+end;
+
+-- The oldest entry outside the window, which the RTL holds in the commit
+-- engine's record register. Window entries run from the head in queue order.
+function oldest_outside(i : index_t) : boolean;
+var n : count_t;
+begin
+  n := 0;
+  for j : index_t do
+    if entry[j].state = WINDOW then
+      n := n + 1;
+    end;
+  end;
+  return n < held & i = (head + n) % DEPTH;
 end;
 
 function grant_owed(i : index_t) : boolean;
@@ -288,7 +303,8 @@ begin
     end;
   end;
 
-  -- Snoop decision: take vector and full-address compare with the window
+  -- Snoop decision: take vector and full-address compare with the window.
+  -- The oldest entry outside the window is taken only by its own address.
   for j : index_t do
     take[j] := false;
   end;
@@ -297,13 +313,16 @@ begin
     x := snoop_in.addr;
     for j : index_t do
       if (entry[j].state = OWNED | (!PEND_KEPT & entry[j].state = PEND))
-         & ptag_match(entry[j].addr, x) then
+         & ptag_match(entry[j].addr, x)
+         & (entry[j].addr = x | !OLDEST_FULL_MATCH | !oldest_outside(j)) then
         take[j] := true;
       end;
     end;
     if grant_in.valid then
       cover "grant and snoop at one edge" take[grant_in.index];
     end;
+    cover "false match leaves the oldest line owned"
+      exists j : index_t do entry[j].state = OWNED & entry[j].addr != x & !take[j] end;
     for k : slot_t do
       if k < win_count & window[k].addr = x
          & (SEES_LEAVING | k > 0 | !launch3.valid) then

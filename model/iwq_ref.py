@@ -120,12 +120,20 @@ class Port:
         entry.state = State.OWNED
 
     def snoop(self, addr: int) -> Response:
-        """Decision edge: owned lines taken by partial tag, the window by full address."""
+        """Decision edge: owned lines taken by partial tag, the window by full address.
+
+        The oldest line outside the window is held in the commit engine's
+        record register, and only a snoop of its full address takes it.
+        """
+        oldest = self._next_unwindowed()
         hit = False
-        for entry in self.entries:
-            if entry.state is State.OWNED and partial_tag(entry.addr) == partial_tag(addr):
-                entry.state = State.LOST
-                hit = True
+        for index, entry in enumerate(self.entries):
+            if entry.state is not State.OWNED or partial_tag(entry.addr) != partial_tag(addr):
+                continue
+            if index == oldest and entry.addr != addr:
+                continue
+            entry.state = State.LOST
+            hit = True
         return Response(hit=hit, ahead=addr in self.window)
 
     def grant_and_snoop(self, index: int, gen: int, addr: int) -> Response:

@@ -379,3 +379,104 @@ def test_ahead_commit_counted_from_the_decision():
 def test_first_write_does_not_complete_the_snoop():
     with pytest.raises(Violation, match="complete is True"):
         iwq_ref.run_case(case_named("ahead_second_of_two_writes.json"), home=EarlyDecision())
+
+
+# ----------------------------------------------------------------------------
+# False partial-tag matches
+# ----------------------------------------------------------------------------
+
+TAG_LINES = [0x1_0A40 + k * 0x10_0000 for k in range(6)]
+TAG_SNOOPS = [0x7_0A40 + k * 0x100_0000 for k in range(3)]
+GRANT_DELAYS = [5, 1, 6, 2, 7, 3, 8, 4, 0]
+
+
+class OldestWatch:
+    """Records every snoop that takes the oldest line outside the window by a false match."""
+
+    def __post_init__(self) -> None:
+        super().__post_init__()
+        self.oldest_taken: list[tuple[int, int]] = []
+
+    def snoop(self, addr: int) -> iwq_ref.Response:
+        oldest = self._next_unwindowed()
+        owned = oldest is not None and self.entries[oldest].state is State.OWNED
+        answer = super().snoop(addr)
+        if owned and self.entries[oldest].state is State.LOST and self.entries[oldest].addr != addr:
+            self.oldest_taken.append((oldest, addr))
+        return answer
+
+
+class WatchedPort(OldestWatch, Port):
+    pass
+
+
+class AnyOwnedPort(Port):
+    """Rule before the repair: every owned entry is taken by partial tag."""
+
+    def snoop(self, addr: int) -> iwq_ref.Response:
+        hit = False
+        for entry in self.entries:
+            if entry.state is State.OWNED and partial_tag(entry.addr) == partial_tag(addr):
+                entry.state = State.LOST
+                hit = True
+        return iwq_ref.Response(hit=hit, ahead=addr in self.window)
+
+
+class WatchedAnyOwnedPort(OldestWatch, AnyOwnedPort):
+    pass
+
+
+class TagSnoopFabric(Fabric):
+    """A home that snoops other lines of the port's partial tag every `period` cycles.
+
+    Each grant is delayed by the next value of `delays`, so that grants reach
+    the entries out of order and owned lines wait behind a pending one.
+    """
+
+    def __init__(self, writes, period, delays, **options):
+        super().__init__(writes, **options)
+        self.period = period
+        self.delays = delays
+        self.grants_sent = 0
+        self.snoops_sent = 0
+
+    def _at(self, cycle, kind, *args):
+        if kind == "grant":
+            cycle += self.delays[self.grants_sent % len(self.delays)]
+            self.grants_sent += 1
+        super()._at(cycle, kind, *args)
+
+    def step(self):
+        if self.cycle % self.period == 0:
+            addr = TAG_SNOOPS[self.snoops_sent % len(TAG_SNOOPS)]
+            line = self.lines.setdefault(addr, iwq_ref.Directory())
+            if line.snoop is None:
+                line.snoop = self.home.snoop(addr, sent=self.cycle)
+                self._at(self.cycle + iwq_ref.DECISION_LEAD, "decide", addr)
+                self.snoops_sent += 1
+        super().step()
+
+
+def tag_snoop_run(port_class, period, delays, bound=200):
+    fabric = TagSnoopFabric({0: TAG_LINES}, period, delays, depth=8, port_class=port_class)
+    fabric.run(bound)
+    return fabric, fabric.ports[0]
+
+
+@pytest.mark.parametrize("period", [4, 7, 8])
+def test_false_matches_never_take_the_oldest_line(period):
+    fabric, port = tag_snoop_run(WatchedPort, period, GRANT_DELAYS)
+    assert fabric.done() and fabric.committed == {0: len(TAG_LINES)}
+    assert [addr for _, _, addr in fabric.log] == TAG_LINES
+    assert port.oldest_taken == []
+    assert port.replays > 0
+
+
+@pytest.mark.parametrize("period", [4, 8])
+def test_false_matches_on_the_oldest_line_stall_the_port(period):
+    fabric, port = tag_snoop_run(WatchedPort, period, [0])
+    assert fabric.committed == {0: len(TAG_LINES)} and port.replays == 0
+    fabric, port = tag_snoop_run(WatchedAnyOwnedPort, period, [0])
+    assert fabric.committed[0] < len(TAG_LINES) and port.replays > 20
+    _, port = tag_snoop_run(WatchedAnyOwnedPort, period, GRANT_DELAYS)
+    assert port.oldest_taken
