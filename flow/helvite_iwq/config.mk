@@ -102,9 +102,13 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HELVITE_TOP_DIR)../common/dont_use.t
 # ----------------------------------------------------------------------------
 
 # In ps, past the SDC's 10 ps, on every path, shift paths among them, at
-# both corners. Flat timing across the partitions sees some fabric inputs
-# of the stops later than the top's own session does.
-export HOLD_SLACK_MARGIN  = 8
+# both corners: a hold target of 13 ps. At 18 ps the repair after global
+# routing put some 3,300 hold buffers into the edge strips, and the router
+# left 190 shorts and spacing faults above partition 0. Flat timing across
+# the partitions sees some fabric inputs of the stops later than the top's
+# own session does, and the closing ECO works those ends to their flat
+# slack.
+export HOLD_SLACK_MARGIN  = 3
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
