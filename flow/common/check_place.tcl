@@ -56,6 +56,19 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set report [sta::redirect_string_end]
 set findings [lsearch -all -inline -not -regexp [split $report "\n"] {^\s*$}]
+
+# The spare groups' flops take their clock from their group's tie cell, so
+# they are the only unclocked registers that may stand
+set spare_clocks [lsearch -all -inline -regexp $findings {^\s*spare_\w+_flop_0/CLK$}]
+set spare_clocks [lmap line $spare_clocks {
+    set pin [get_pins [string trim $line]]
+    expr {[string match spare_*_tie_net [get_full_name [get_nets -of_objects $pin]]] ? $line : [continue]}
+}]
+set findings [lmap line $findings {expr {$line in $spare_clocks ? [continue] : $line}}]
+set findings [lmap line $findings {
+    expr {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == [llength $spare_clocks] \
+        ? [continue] : $line}
+}]
 check [expr {[llength $findings] == 0}] "no unconstrained endpoint or unclocked register [lrange $findings 0 3]"
 
 # ----------------------------------------------------------------------------
