@@ -40,9 +40,19 @@ set slew_pin  ""
 # A register file has two clock pins, of which all_registers names one
 set pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend pins $pin
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
     }
+
+    # A spare group's flop takes its clock from the group's tie cell
+    if {[llength [get_property $pin clocks]] == 0} {
+        if {[string match spare_*_flop_0 [$inst getName]]} {
+            continue
+        }
+        error "report_clock_tree.tcl: [get_full_name $pin] has no clock"
+    }
+    lappend pins $pin
 }
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -85,6 +85,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
+
+    # A spare group's flop takes its clock from the group's tie cell
+    if {[llength [get_property $pin clocks]] == 0} {
+        if {[string match spare_*_flop_0 [$inst getName]]} {
+            continue
+        }
+        error "report_clock_tree.tcl: [get_full_name $pin] has no clock"
+    }
     set clock [get_full_name [lindex [get_property $pin clocks] 0]]
     dict lappend sinks $clock [list [arrival $pin] [get_full_name $pin]]
 }
