@@ -59,7 +59,8 @@
       "+test=review_cases_2",
       "+test=snoop_storm +seed=3",
       "+test=full_empty",
-      "+test=same_line"
+      "+test=same_line",
+      "+test=false_match"
     ]
   },
   "spec": "doc/interface.rst",
