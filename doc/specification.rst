@@ -490,8 +490,8 @@ The spine edge carries 866 pins and the outer edge 650 (642 root-port pins and
 the eight scan pins). On M5, two tracks apart, a 168 um edge holds 1,750 pins,
 so neither edge is more than half full.
 
-The routed partition of routing run iwq_part_route_06 is shown in the figure
-below, with its 160.92 x 80.46 um core (section 11.5), the macro row across
+The routed partition of revision D0 (record release_03) is shown in the
+figure below, with its 160.92 x 80.46 um core (section 11.5), the macro row across
 the middle, the placed cells without their filler, and the M5 and M6 straps.
 ``make`` draws it as ``build/iwq_part/final/iwq_part.png``.
 
@@ -839,7 +839,8 @@ Run                 Content
                     delivery-edge sweep, and a grant and a snoop at one edge
 ``review_cases_2``  The second review's cases (R14 to R17): commits that answer a snoop ahead,
                     two ports writing one line through a coherent home, two writes of one
-                    line from one port, and random values in all 64 header bits
+                    line from one port, random values in all 64 header bits, and a line
+                    held in the record register at every entry index under false matches
 ``entries``         Every entry of every port: a hit when owned, none when pending, a grant
                     and a snoop at one edge, and stray grants
 ``false_match``     One port alone writes six lines of one partial tag, the home grants each

@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_picture.py    Picture of a C0 layout with its spare cells marked
+# spare_picture.py    Picture of a layout with its spare cells marked
 # ============================================================================
 #
 # Usage: spare_picture.py --gds GDS --def DEF --lef LEF [--lef LEF ...]

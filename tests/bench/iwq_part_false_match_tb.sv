@@ -25,7 +25,7 @@ module iwq_part_false_match_tb;
     // snoop has just taken it. The replay request is on req_* 4 cycles after
     // the decision edge (specification, section 4.6), the grant follows
     // GRANT_DELAY cycles later and is applied 2 cycles after that (section
-    // 4.4), the record read and check take 3 cycles (section 4.7), cmt_avail
+    // 4.4), the line enters the window within 3 cycles (section 4.7), cmt_avail
     // becomes cmt_go in GO_DELAY cycles as in the top's pair arbiter, and the
     // line is on cmt_* 3 cycles after cmt_go (interface, section 9). Each of
     // the six lines is allowed two rounds, the second for a match decided
