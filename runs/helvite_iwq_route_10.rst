@@ -42,14 +42,14 @@ fabric inputs to their flat slack.
 The runs are compared in the table below, from the flow's logs and final
 report.
 
-===================================  ==============  ==============
-Figure                               Margin 8 ps     Margin 3 ps
-===================================  ==============  ==============
-Hold buffers after the tree          2,254           350
-Hold buffers after global routing    3,309           3,138
-Detailed routing                     190 left, 386 s Clean, 19 s
-Setup slack, flow's final report     n/a             +35.5 ps
-===================================  ==============  ==============
+===================================  ==================  ==============
+Figure                               Margin 8 ps         Margin 3 ps
+===================================  ==================  ==============
+Hold buffers after the tree          2,254               350
+Hold buffers after global routing    3,309               3,138
+Detailed routing                     190 left, 386 s     Clean, 19 s
+Setup slack, flow's final report     n/a                 +35.5 ps
+===================================  ==================  ==============
 
 The closing ECO then added 10 hold buffers and one more cell and resized
 one, 12 cells of 59,783 (0.020%), and its netlist was proved equal to the

@@ -47,3 +47,7 @@ c0_eco_01,helvite_iwq_c0,eco,82.4,0,7.2,0,0,7173.7,64.7,490819f
 release_02,iwq_part,final,172.7,0,14.6,0,0,3823.6,51.8,ecadbc7
 release_02,iwq_part_c0,eco,115.2,0,9.6,0,0,3839.8,51.9,ecadbc7
 release_02,helvite_iwq_c0,eco,82.4,0,7.2,0,0,7173.7,64.7,ecadbc7
+iwq_part_route_07,iwq_part,final,66.0,0,,0,0,3903.9,52.4,96b5503
+helvite_iwq_route_10,helvite_iwq,final,35.5,0,,0,0,,,32b7215
+release_03,iwq_part,final,78.2,0,4.6,0,0,3903.9,52.4,0f0569e
+release_03,helvite_iwq,final,23.8,0,3.3,0,0,7045.2,64.7,0f0569e
