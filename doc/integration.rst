@@ -250,14 +250,13 @@ The pictures below mark each spare cell in red and frame each group, on
 the partition and on the block with its eight partitions. ``make`` draws
 them from the hand-off GDS and DEF as ``build/iwq_part/spares.png`` and
 ``build/helvite_iwq/spares.png``, with KLayout's Python module. The copies
-here were drawn from revision C0's layouts, whose groups stand in the same
-regions. They show the cells' outlines, the M5 and M6 wires and the register
+here were drawn from revision D0's layouts in record release_03. They show the cells' outlines, the M5 and M6 wires and the register
 files' outlines, and leave out the tie cells.
 
-.. image:: images/iwq_part_c0_spares.png
+.. image:: images/iwq_part_spares.png
    :width: 640
    :alt: Partition with its 16 spare groups marked
 
-.. image:: images/helvite_iwq_c0_spares.png
+.. image:: images/helvite_iwq_spares.png
    :width: 640
    :alt: Block with the spare groups of the top and partitions marked

@@ -15,7 +15,9 @@ after the hold and slew ECO, at both levels, ``iwq_part`` and
 signoff`` from a fresh clone of commit ``66d9939``, beside the locked
 limits and with an empty build folder (record release_01). Every figure in
 sections 1 to 5 comes from that run. Release 1.1 adds revision C0
-(sections 6 and 7) and leaves A0 and B0 as released.
+(sections 6 and 7) and leaves A0 and B0 as released. Release 1.2 replaces
+all three with revision D0, a new layout from the repaired RTL (section
+8).
 
 2 Delivered
 ===========
@@ -272,3 +274,109 @@ Open items of release 1.1 are those of sections 5 and 6, and one more:
 - A whole ``make signoff`` with C0 has not run from a fresh clone. Release
   1.1's run signed off the A0 partition and then C0 alone; the A0 top and
   B0 rest on release 1.0's run and on their files being equal to it.
+
+8 Release 1.2
+=============
+
+Release 1.2 delivers revision D0 of both levels, a new layout from the
+repaired RTL. It replaces A0, B0 and C0, whose ECO scripts, configurations
+and patches stay in the tree as they ran at commit ``9c33de4``.
+
+8.1 Changes
+-----------
+
+The RTL repairs are listed in the table below, each with the test that
+fails on the released RTL and passes on D0 (record repairs_01).
+
+===============================  ==========================================  ==========================================
+Defect                           Repair                                      Tests
+===============================  ==========================================  ==========================================
+Steady false partial-tag         The oldest line outside the launch window   Testbench run ``false_match`` (36 cases),
+matches starve a port            is held in the record register and taken    unit testbench of the partition, step and
+                                 only by a snoop of its full address         pytest cases of the reference model, a
+                                                                             cover of both Murphi models
+A core reset near a ``pclk``     Only ``request_q`` and ``pslverr_q`` take   Unit testbench of the APB bridge with
+edge hangs the APB slave         the core's asynchronous state, and every    three split captures forced
+                                 outcome ends the access with an error
+The top's scan chains cross      One block of ``pclk`` flops between two     Placed checks of both levels, shift-mode
+clocks with their hold untimed   lockup latches, whose hops are timed for    hold of the two hops in sign-off
+                                 hold in shift
+===============================  ==========================================  ==========================================
+
+The layout takes B0's limits in its constraints (10 ps of hold
+uncertainty, 110 ps of transition), C0's gated record reads in its RTL and
+C0's spare groups from the flow. The partition repairs transitions to 160
+ps during placement and to 110 ps from the clock tree on, which keeps it
+at 52.4% utilization (record iwq_part_route_07). The top repairs hold to
+13 ps, as A0's flow did, which keeps its edge strips routable (record
+helvite_iwq_route_10).
+
+The interface gained the rules that a testbench or a home needs and that
+were missing: the late start after ``presetn``, the two-period core reset
+bound, values taken at the transfer edge, repeated snoops, ``pclk`` that
+may stop, when a register read samples, what counts as contention, the
+partition's input rules and status outputs, the acceptance bound, the
+window and commit rows of the latency table, and the home's rule to leave
+a granted line with its port for 2 cycles (3 where the port's own traffic
+delays the window entry by one cycle).
+
+8.2 Sign-off
+------------
+
+Two fresh clones beside the locked limits, each with an empty build folder
+and an empty ``HOME``, ran ``make signoff NUM_CORES=8 TOP_THREADS=8
+SIGNOFF_CORES=12`` (record release_03). The first, of commit ``9ee1eef``,
+ran with ``--record`` and wrote the figures into ``runs/signoff.csv``.
+Both configurations said SIGNOFF PASS, and every own check passed but the
+clock tree reports, which stopped on the spare flops' tied clock pins;
+that was mended in commit ``d3f22e1``. The second, of commit ``0f0569e``,
+which adds that mend, a testbench case and the record, ran with
+``--release`` and judged ``record`` against the first run's figures in 77
+minutes. Both configurations said SIGNOFF PASS (29 checks passed at the
+partition and 30 at the top), every own check passed, and the closing
+ECO's netlist was proved equal to the routed top. Its layouts equal the
+first's byte for byte.
+
+8.3 Figures
+-----------
+
+Release 1.2's figures are those of README section 2, from record
+release_03. The throughput, snoop latency and record-read figures are
+those of release 1.1: 0.9995, 1.0 and 0.5 lines a cycle, 8 cycles from top
+port to top port and 4 inside the partition, and 1.000 record reads a
+line. The setup slacks are smaller than C0's (+78.2 ps at the partition,
++23.8 ps at the top and +32.4 ps flat), and the hold buffers are 3.84% of
+the block's cell area against 2.56%.
+
+8.4 Open items
+--------------
+
+None of the items below is a sign-off miss; each is also in the README.
+
+- Mutant survivors: at the partition, entry 68's OWNED decode for the
+  record register's ownership select and the ingress activity register
+  held at 1; at the top, the free decode of snoop entry 121. None changes
+  a pin: the record register never names a FREE entry, a record read
+  happens only while the port holds a line, and a freed window entry
+  differs from one in the window only once it is allocated again. A
+  directed case catches the record select of every other entry.
+- A line behind the oldest can still lose ownership to a false match, at
+  one replay each, until it becomes the oldest. For about two cycles after
+  a line enters a queue whose other lines are all in the window its record
+  is not yet registered. A grant cannot reach it that soon through the top,
+  nor at the partition's pins under their rules (a grant follows its
+  request).
+- A record read can overwrite a waiting one when a snoop of the record
+  register's full address keeps its line out of the window, and both lines
+  are then read again. The workload's measured windows have no hits, so
+  the figure of 1.000 reads a line is unaffected.
+- The commit engine relies on the register files holding their read data
+  between reads, as their model does; the macros have no layout and no
+  datasheet beyond that model.
+- The pipeline protocol model keeps the earlier record-read path, so it
+  does not cover the record register's earlier window entry.
+- The top's flow is sensitive to small input changes through its repairs.
+  A change to the top should be judged at global route.
+- Coverage of the decks and estimates as in section 5: DRC on a drawn
+  sample of windows, LVS traced to the cells' pins, no antenna rules, and
+  typical-only register file views derated by 10%.
