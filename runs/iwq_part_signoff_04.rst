@@ -16,7 +16,7 @@ the same command had built. It took 908 s. The verdict was SIGNOFF PASS, 26
 checks passed and eight not applicable.
 
 ``lock`` was not applicable in the clone, whose folder has no locked limits
-beside it ("there is no ../shared/lock, so nothing was compared"). In the
+beside it, so sign-off compared nothing. In the
 working checkout the same configuration passed ``lock`` on the same layout
 (run ``iwq_part_signoff_03``).
 
