@@ -33,7 +33,7 @@ UNIT_EXTRA_iwq_apb_core_reset_tb := $(SIM_ROOT)/tb/iwq_tb_apb_master.sv
 # ----------------------------------------------------------------------------
 
 # The kit's models for the clock gates and reset bypass cells in the RTL,
-# gathered into one library file by the project's simulation helper
+# gathered into one library file by tools/check_simulation.py
 $(SIM_OUT)/asap7_cells.v: $(SIM_ROOT)/tools/check_simulation.py
 	mkdir -p $(@D)
 	cd $(SIM_ROOT)/tools && $(SIM_PYTHON) -c 'import check_simulation; check_simulation.cell_library("$(@D)")'
