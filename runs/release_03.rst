@@ -96,8 +96,32 @@ replays, 1.000 a line, as in release 1.1 (36,330).
 4 Not checked
 =============
 
-- ``make signoff`` at the landing commit was not run again: the commits
-  after ``0f0569e`` change only documents, comments, run records and
-  pictures.
+- The commits after ``0f0569e`` change only documents, comments, run
+  records and pictures. ``make signoff`` ran once more at ``d06aa4f`` on
+  a replaced machine (section 5). Its layouts were not compared byte for
+  byte with the earlier runs', since their build folders went with the
+  old machine; its figures equal them.
 - The mutants of the top and the partition keep the survivors listed in
   the README; no design change was made for them.
+
+5 Run on a replaced machine
+===========================
+
+A fresh clone of ``d06aa4f``, with the lock copied in (no file changed),
+an empty build folder and an empty ``HOME``, ran ``make signoff
+NUM_CORES=8 TOP_THREADS=8 SIGNOFF_CORES=12 SIGNOFF_ARGS=--release`` from
+11:25 to 13:25 (120 minutes). Its sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS iwq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS helvite_iwq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  checks
+   PASS  macro places: 8 macros where the start had them
+
+``record`` passed against ``runs/signoff.csv`` at both levels. Every own
+check passed with the figures of section 3: flat timing with hold +8.1 ps
+in shift at FF, utilization 52.4%, SLVT 3.31%, hold buffers 3.84%, IR
+drop 2.27%, and a closing ECO of 12 of 59,783 cells (0.020%), whose
+netlist was proved equal to the routed top. The top's sign-off took
+3,970 s, most of it in ``drc``.
