@@ -816,7 +816,7 @@ Helvite-IWQ interface, section 5.5. The partition is tested where it stands, by
 the top's testbench, at the partition's level as instance ``dut.u_part_0``.
 
 The testbench's runs are listed in the table below. Together they simulate
-for about 8 seconds (sign-off's bench check on commit ``250ea0c``).
+for about 13 seconds (sign-off's bench check, run record bench_02).
 
 ==================  ==========================================================================
 Run                 Content
@@ -830,7 +830,9 @@ Run                 Content
                     pending entry at a full queue
 ``credits``         Credits withheld and returned late on every channel
 ``core_reset``      Core reset in mid-traffic, the shortest allowed pulse, a credit in the
-                    first allowed cycle, entry states and first snoop responses after it
+                    first allowed cycle, entry states and first snoop responses after it,
+                    and on each stop a reset whose second edge, the last before the
+                    internal reset, loads a snoop response into the stop's output register
 ``apb_reset``       APB reset alone in mid-traffic, and a read and a write that start in the
                     first ``pclk`` cycle after ``presetn`` rises
 ``apb_regs``        Register map, errors, accesses during and just after a core reset, port
@@ -849,6 +851,12 @@ Run                 Content
                     within 8 + 12 (L + 19) cycles and each replay follows a snoop of the tag
                     sent after the line's last grant
 ==================  ==========================================================================
+
+At every release of the core reset, in every run, ``fab{s}_req_valid``,
+``fab{s}_cmt_valid`` and ``fab{s}_srsp_valid`` must be 0, neither high
+nor unknown, up to cycle 4 after release (Helvite-IWQ interface, section
+7.1): no partner credit is sampled before edge 5, so no transfer can begin
+earlier.
 
 Every run also counts the register files' reads in their behavioural model
 and holds them to the traffic. A port that holds no line reads neither its
