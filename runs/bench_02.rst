@@ -56,6 +56,13 @@ Faulted copy            Fails at cycle 5,701: ``valid outputs in cycle 1 after r
                         req 0000 cmt 0000 srsp 0001`` (stop 0, the first reset on time)
 ======================  ==============================================================
 
+Two further faulted copies, each with one of the other two valid registers
+of the same reset arm (``req_valid_q`` on line 216, ``cmt_valid_q`` on
+line 217) losing its reset, were run through all twelve runs. Each fails
+only run ``core_reset``, at cycle 371, the release after its first
+mid-traffic reset: ``req 1111`` and ``cmt 1111`` in cycle 1 after release.
+The other eleven runs pass on them.
+
 Sign-off's bench, coverage and mutants checks of ``helvite_iwq`` were run
 in the working checkout with the new testbench (``--only
 lock,design,bench,coverage,mutants``). Their results are listed below.
