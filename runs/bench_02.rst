@@ -82,9 +82,26 @@ mutants                PASS, 2 of 2 items: 30 of 30 caught in the draw over all 
 The partition's testbench, its unit benches and the APB unit bench are
 unchanged and were not run again for this record.
 
-3 Not run
-=========
+3 Full sign-off
+===============
 
-Sign-off's gate-level simulation runs the testbench on the synthesized
-and final netlists only within a whole sign-off, which was not run with
-this testbench at the commit that adds this record.
+A fresh clone of ``dad477e``, the commit that completes this record's
+sections 1 and 2, with an empty build folder and an empty ``HOME`` beside
+the locked limits, ran ``make signoff NUM_CORES=8 TOP_THREADS=8
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--release`` from 04:45 to 06:02 (4,645 s).
+Its sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS iwq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS helvite_iwq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  checks
+   PASS  macro places: 8 macros where the start had them
+
+At the top, ``bench`` passed 16 of 16 items and ``gatesim`` 24 of 24, so
+the new runs passed on the synthesized and the final netlists from
+sign-off's random and all-ones starts. Every own check passed, and the
+figures are those of release 1.2 (record release_03, section 3): setup and
+hold +78.2 / +4.6 ps at the partition and +23.8 / +3.3 ps at the top,
+SLVT 3.31%, hold buffers 3.84%, IR drop 2.27%, and a closing ECO of 12 of
+59,783 cells (0.020%) whose netlist was proved equal to the routed top.
